@@ -274,22 +274,30 @@ if stitched:
     lengths = []
 
     def downstream(net):
-        """Scan input and port reached from a net, through repair buffers and inverters."""
+        """Scan input and ports reached from a net, through buffers and inverters.
+
+        The whole cone is searched, since the last flop of a chain can drive a functional output
+        through an inverter beside the buffer of its scan_out port.
+        """
         nets = [net]
+        seen = set()
+        ports = []
+        follower = None
         while nets:
-            current = nets.pop()
-            ports = [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            current = nets.pop(0)
+            if current.getId() in seen:
+                continue
+            seen.add(current.getId())
+            ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
             for iterm in current.getITerms():
                 master = iterm.getInst().getMaster().getName()
-                if iterm.getMTerm().getName() == "SI" and master.startswith("SDFH"):
-                    return iterm.getInst(), ports
+                if iterm.getMTerm().getName() == "SI" and master.startswith("SDFH") and follower is None:
+                    follower = iterm.getInst()
                 if iterm.isInputSignal() and master.startswith(("BUF", "INV", "HB")):
                     output = next((it for it in iterm.getInst().getITerms() if it.isOutputSignal()), None)
                     if output is not None and output.getNet() is not None:
                         nets.append(output.getNet())
-            if ports:
-                return None, ports
-        return None, []
+        return follower, ports
 
     for chain in range(8):
         port = block.findBTerm(f"scan_in[{chain}]")

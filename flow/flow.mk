@@ -84,6 +84,7 @@ $(PART_DIR)/%: MACRO_LIBS := $(REGFILE_LIB)
 $(PART_DIR)/%: MACRO_LIBS_FF := $(REGFILE_LIB)
 $(PART_DIR)/%: SCAN_THREAD :=
 $(PART_DIR)/%: SIGNAL_LAYERS := M2-M6
+$(PART_DIR)/%: CLOCK_LAYERS := M2-M6
 $(PART_DIR)/%: YOSYS_LIBS := $(REGFILE_LIB) $(RAM_LIB)
 
 $(TOP_DIR)/%: LEVEL := $(TOP)
@@ -93,10 +94,11 @@ $(TOP_DIR)/%: MACRO_LEFS := $(RAM_LEF) $(PART_LEF)
 $(TOP_DIR)/%: MACRO_LIBS := $(RAM_LIB) $(PART_LIB_SS)
 $(TOP_DIR)/%: MACRO_LIBS_FF := $(RAM_LIB) $(PART_LIB_FF)
 $(TOP_DIR)/%: SIGNAL_LAYERS := M2-M7
+$(TOP_DIR)/%: CLOCK_LAYERS := M4-M7
 $(TOP_DIR)/%: YOSYS_LIBS := $(REGFILE_LIB) $(RAM_LIB)
 $(TOP_DIR)/%: SCAN_THREAD := $(SCRIPTS)/scan_thread.py
 
-stage_env = LEVEL=$(LEVEL) OUT_DIR=$(@D) SIGNAL_LAYERS=$(SIGNAL_LAYERS) MACRO_W="$(MACRO_W)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FF="$(MACRO_LIBS_FF)" \
+stage_env = LEVEL=$(LEVEL) OUT_DIR=$(@D) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) MACRO_W="$(MACRO_W)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FF="$(MACRO_LIBS_FF)" \
             SDC_FUNC=flow/constraints/$(LEVEL).func.sdc
 openroad_run = $(stage_env) $(OPENROAD) -threads $(THREADS) -no_init -exit
 python_run = $(stage_env) $(OPENROAD) -threads $(THREADS) -python -exit
@@ -231,7 +233,7 @@ cts-$(PART): $(PART_DIR)/cts.odb
 
 $(PART_DIR)/cts.stamp: $(PART_DIR)/place.odb FORCE
 	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(SIGNAL_LAYERS) $(FAST_LIB_FILES)" $(@D)/place.odb flow/constraints/$(LEVEL).func.sdc \
-	  $(SCRIPTS)/cts.tcl $(SCRIPTS)/layer_rc.tcl
+	  $(SCRIPTS)/cts.tcl $(SCRIPTS)/scan_free.tcl $(SCRIPTS)/layer_rc.tcl
 
 $(PART_DIR)/cts.odb: $(PART_DIR)/cts.stamp
 	@echo "cts: $(LEVEL)"
@@ -242,7 +244,7 @@ cts-$(TOP): $(TOP_DIR)/cts.odb
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb FORCE
 	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(FAST_LIB_FILES)" $(@D)/place.odb \
-	  flow/constraints/$(LEVEL).func.sdc $(MACRO_LIBS) $(MACRO_LIBS_FF) $(SCRIPTS)/cts_top.tcl $(SCRIPTS)/layer_rc.tcl
+	  flow/constraints/$(LEVEL).func.sdc $(MACRO_LIBS) $(MACRO_LIBS_FF) $(SCRIPTS)/cts_top.tcl $(SCRIPTS)/scan_free.tcl $(SCRIPTS)/layer_rc.tcl
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	@echo "cts: $(LEVEL)"
@@ -255,23 +257,20 @@ export ROUTE_ADJUSTMENTS := M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.15
 groute-$(PART): $(PART_DIR)/groute.odb
 groute-$(TOP): $(TOP_DIR)/groute.odb
 
-$(PART_DIR)/%: GROUTE_HOLD := 1
-$(TOP_DIR)/%: GROUTE_HOLD := 0
-
 $(BUILD)/%/groute.stamp: $(BUILD)/%/cts.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(FAST_LIB_FILES) $(ROUTE_ADJUSTMENTS) $(GROUTE_HOLD)" $(@D)/cts.odb \
-	  flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/global_route.tcl $(SCRIPTS)/layer_rc.tcl
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(FAST_LIB_FILES) $(ROUTE_ADJUSTMENTS) $(CLOCK_LAYERS)" $(@D)/cts.odb \
+	  flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/global_route.tcl $(SCRIPTS)/scan_free.tcl $(SCRIPTS)/layer_rc.tcl
 
 $(BUILD)/%/groute.odb: $(BUILD)/%/groute.stamp
 	@echo "groute: $(LEVEL)"
-	GROUTE_HOLD=$(GROUTE_HOLD) $(openroad_run) $(SCRIPTS)/global_route.tcl 2>&1 | tee $(@D)/groute.log; test $${PIPESTATUS[0]} -eq 0
+	$(openroad_run) $(SCRIPTS)/global_route.tcl 2>&1 | tee $(@D)/groute.log; test $${PIPESTATUS[0]} -eq 0
 
 # Detailed route
 route-$(PART): $(PART_DIR)/route.odb
 route-$(TOP): $(TOP_DIR)/route.odb
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/groute.odb FORCE
-	@$(STAMP) $@ --setting "$(SIGNAL_LAYERS)" $(@D)/groute.odb $(SCRIPTS)/detail_route.tcl
+	@$(STAMP) $@ --setting "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" $(@D)/groute.odb $(SCRIPTS)/detail_route.tcl
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	@echo "route: $(LEVEL)"

@@ -4,6 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+logs=build/signoff/logs
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
@@ -23,18 +25,54 @@ step() {
   fi
 }
 
-# Build the partition to GDS with its views, then the top
+# A step beside the next ones, logged to a file of its own
+background() {
+  local name=$1
+  shift
+  echo "=== $name: started, log $logs/$name.log"
+  ( start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+      echo "pass $((SECONDS - start))" > "$logs/$name.status"
+    else
+      echo "FAIL $((SECONDS - start))" > "$logs/$name.status"
+    fi ) &
+}
+
+collect() {
+  wait
+  local name
+  for name in "$@"; do
+    local status=missing seconds=0
+    if [ -f "$logs/$name.status" ]; then
+      read -r status seconds < "$logs/$name.status"
+    fi
+    tail -3 "$logs/$name.log" 2>/dev/null
+    if [ "$status" = pass ]; then
+      passed=$((passed + 1))
+      echo "=== $name: pass ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "=== $name: FAIL ($status, $seconds s)"
+    fi
+  done
+}
+rm -f "$logs"/*.status
+
+# The partition to GDS with its views
 step flow_partition make -f flow/flow.mk gds-subcarrier_eq views-subcarrier_eq THREADS="$threads"
+
+# The partition's sign-off and own checks beside the top's flow
+background signoff_partition signoff run signoff/subcarrier_eq.toml -j 4 --out build/signoff/subcarrier_eq
+background checks_partition make -f checks/checks.mk scan-shift-subcarrier_eq four-state-subcarrier_eq
 step flow_top make -f flow/flow.mk gds-aarhus_eq THREADS="$threads"
+collect signoff_partition checks_partition
 
-# Sign-off of each level, the partition first
-step signoff_partition signoff run signoff/subcarrier_eq.toml -j "$threads" --out build/signoff/subcarrier_eq
+# The top's sign-off beside its scan shift and four-state runs, which take one thread each
+background checks_top make -f checks/checks.mk scan-shift-aarhus_eq four-state-aarhus_eq
 step signoff_top signoff run signoff/aarhus_eq.toml -j "$threads" --out build/signoff/aarhus_eq
-
-# Own checks of the final netlists and targets
-step scan_shift make -f checks/checks.mk scan-shift-subcarrier_eq scan-shift-aarhus_eq
-step four_state make -f checks/checks.mk four-state-subcarrier_eq four-state-aarhus_eq
 step flat_timing make -f checks/targets.mk flat-sta
+collect checks_top
 step targets make -f checks/targets.mk targets
 
 if [ "$failed" -gt 0 ]; then

@@ -26,6 +26,7 @@ source flow/scripts/layer_rc.tcl
 set_wire_rc -clock -layer M3
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 read_sdc $::env(SDC_FUNC)
+source flow/scripts/scan_free.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
@@ -148,6 +149,7 @@ estimate_parasitics -placement
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source flow/scripts/scan_free.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: mean arrival ss [mean_clock_arrival core_clk ss] ps, ff [mean_clock_arrival core_clk ff] ps"

@@ -23,6 +23,7 @@ source flow/scripts/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 read_sdc $::env(SDC_FUNC)
+source flow/scripts/scan_free.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
@@ -238,9 +239,63 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# Trim each partition's chain to the registers' mean arrival less the partition's insertion
+# The chains are sized before the root buffer and the wire repair, which moved the registers'
+# mean from 647 to 551 ps, so the partitions' pins came 5 to 80 ps late (run cts-top-12).
+# A chain loses its last buffer while its pin is over 20 ps late, and gains one while under.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+for {set round 0} {$round < 4} {incr round} {
+    set target [expr {[mean_clock_arrival core_clk ss] - $insertion}]
+    set changed 0
+    foreach iterm $partitions {
+        set partition [$iterm getInst]
+        set name [$partition getName]
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set last [[[$iterm getNet] getFirstOutput] getInst]
+        set upstream [[[$last findITerm A] getNet] getFirstOutput]
+        if {$arrival > $target + 20 && [string match ${name}_clk* [$last getName]] && $upstream ne "NULL" \
+                && [string match ${name}_clk* [[$upstream getInst] getName]]} {
+            set output [$iterm getNet]
+            set input [[$last findITerm A] getNet]
+            $iterm disconnect
+            odb::dbInst_destroy $last
+            odb::dbNet_destroy $output
+            $iterm connect $input
+            puts "cts: $name late by [format %.1f [expr {$arrival - $target}]] ps, chain shortened"
+        } elseif {$arrival < $target - 20} {
+            set output [$iterm getNet]
+            set buffer [odb::dbInst_create $block $buffer_master ${name}_clktrim_$round]
+            set box [$iterm getBBox]
+            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 2 * $unit}]
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_clk_trim_$round]
+            $iterm disconnect
+            [$buffer findITerm A] connect $output
+            [$buffer findITerm Y] connect $net
+            $iterm connect $net
+            puts "cts: $name early by [format %.1f [expr {$target - $arrival}]] ps, chain lengthened"
+        } else {
+            continue
+        }
+        set changed 1
+    }
+    if {!$changed} {
+        break
+    }
+    detailed_placement
+    global_connect
+    estimate_parasitics -placement
+}
+foreach iterm $partitions {
+    set name [[$iterm getInst] getName]
+    puts "cts: $name pin at [format %.1f [get_property [get_pins $name/clk] arrival_max_rise]] ps after trimming,\
+        target [format %.1f $target] ps"
+}
+
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source flow/scripts/scan_free.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: mean arrival ss [mean_clock_arrival core_clk ss] ps, ff [mean_clock_arrival core_clk ff] ps"

@@ -9,7 +9,7 @@ if { ![grt::have_routes] } {
 
 # Route
 # M1 holds the rails; the top of the signal stack is the level's own.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $::env(OUT_DIR)/route_maze.log \
     -drc_report_iter_step 5 -verbose 1
 

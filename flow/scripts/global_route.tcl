@@ -23,14 +23,16 @@ source flow/scripts/layer_rc.tcl
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source flow/scripts/scan_free.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 
 # Set the routing layers
-# M1 holds the rails, so signals and the clock route on M2 to M6.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+# M1 holds the rails, so signals route from M2. The top's clock keeps to M4 and above, where its
+# tree was estimated: on M2 and M3 its long leaf wires reached 330 ps of slew (run signoff-top-1).
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -49,14 +51,11 @@ puts "groute: before repair [exec cat $reports/groute_summary_before_repair.rpt]
 # Repair slew, setup, then hold, on the routed wires
 # Extracted after detailed routing, the partition came out 24 ps slower than this estimate and
 # an input 23 ps short of hold, with 14 pins 14 ps over the slew limit (runs groute-5 and
-# signoff-part-1), so the repair keeps those margins.
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 25 -max_passes 5 -max_utilization 75
-# The top's tree leaves channel registers up to 160 ps from the partitions' (run groute-top-11),
-# which buffers should not make up, so the top skips hold repair until its tree is balanced.
-if {$::env(GROUTE_HOLD)} {
-    repair_timing -hold -hold_margin 25 -max_utilization 75
-}
+# signoff-part-1). With margins of 10 ps of slew and 25 ps of setup, one pin was still 0.9 ps
+# over and one endpoint 3.5 ps short (signoff-part-2), so the margins are 20 and 35 ps.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 35 -max_passes 5 -max_utilization 75
+repair_timing -hold -hold_margin 25 -max_utilization 75
 
 # Legalize and route the nets that moved
 global_route -start_incremental

@@ -15,6 +15,18 @@ estimate_parasitics -placement
 # leaves nets at a port and nets under case analysis alone, which left the enable's 4,865 pins
 # at a 55 ns slew.
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_root -net_name scan_en_tree
+# Give each constant load a tie cell beside it
+# One tie cell drove ten buffers across the top, at 903 ps of slew (run signoff-top-1).
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
+}
+# Buffer the top's inputs
+# Seventeen AXI inputs met decode logic with no buffer (run signoff-top-1). The partition's
+# inputs each meet a register, and its views should not change for this.
+if {$::env(LEVEL) eq "aarhus_eq"} {
+    buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $::env(SDC_FUNC)

@@ -110,12 +110,23 @@ def stitch():
                 net = odb.dbNet_create(block, f"scan_chain{chain}_{inst.getName()}")
                 output.connect(net)
             previous = net
+        # Keep the port's buffer, which synthesis put behind the tied-off output
+        # Connected straight to the last flop, scan_out had no port buffer (run signoff-part-2).
         scan_out = block.findBTerm(f"scan_out[{chain}]")
         old = scan_out.getNet()
-        scan_out.disconnect()
-        scan_out.connect(previous)
-        if old is not None:
-            remove_idle_tie(old)
+        driver = old.getFirstOutput() if old is not None else None
+        if driver is not None and driver.getInst().getMaster().getName().startswith("BUF"):
+            buffer_input = driver.getInst().findITerm("A")
+            tie = buffer_input.getNet()
+            buffer_input.disconnect()
+            buffer_input.connect(previous)
+            if tie is not None:
+                remove_idle_tie(tie)
+        else:
+            scan_out.disconnect()
+            scan_out.connect(previous)
+            if old is not None:
+                remove_idle_tie(old)
         report(f"chain {chain}: {len(order)} flops")
 
 
