@@ -243,38 +243,59 @@ estimate_parasitics -placement
 # The chains are sized before the root buffer and the wire repair, which moved the registers'
 # mean from 647 to 551 ps, so the partitions' pins came 5 to 80 ps late (run cts-top-12).
 # A chain loses its last buffer while its pin is over 20 ps late, and gains one while under.
+# A far partition's chain is wire-bound: where taking a buffer out gains under 5 ps, it goes
+# back and the chain is left (u_sc3 in run cts-top-13).
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-for {set round 0} {$round < 4} {incr round} {
+proc chain_buffer {block master name net iterm x y} {
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+}
+set settled {}
+for {set round 0} {$round < 6} {incr round} {
     set target [expr {[mean_clock_arrival core_clk ss] - $insertion}]
     set changed 0
     foreach iterm $partitions {
         set partition [$iterm getInst]
         set name [$partition getName]
+        if {$name in $settled} continue
         set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        if {[info exists removed($name)]} {
+            lassign $removed($name) x y before
+            unset removed($name)
+            if {$arrival > $before - 5} {
+                chain_buffer $block $buffer_master ${name}_clkback_$round [$iterm getNet] $iterm $x $y
+                lappend settled $name
+                set changed 1
+                puts "cts: $name gained [format %.1f [expr {$before - $arrival}]] ps without its last buffer, which goes back"
+                continue
+            }
+        }
         set last [[[$iterm getNet] getFirstOutput] getInst]
         set upstream [[[$last findITerm A] getNet] getFirstOutput]
         if {$arrival > $target + 20 && [string match ${name}_clk* [$last getName]] && $upstream ne "NULL" \
                 && [string match ${name}_clk* [[$upstream getInst] getName]]} {
+            lassign [$last getLocation] x y
             set output [$iterm getNet]
             set input [[$last findITerm A] getNet]
             $iterm disconnect
             odb::dbInst_destroy $last
             odb::dbNet_destroy $output
             $iterm connect $input
+            set removed($name) [list $x $y $arrival]
             puts "cts: $name late by [format %.1f [expr {$arrival - $target}]] ps, chain shortened"
         } elseif {$arrival < $target - 20} {
-            set output [$iterm getNet]
-            set buffer [odb::dbInst_create $block $buffer_master ${name}_clktrim_$round]
             set box [$iterm getBBox]
-            $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 2 * $unit}]
-            $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${name}_clk_trim_$round]
-            $iterm disconnect
-            [$buffer findITerm A] connect $output
-            [$buffer findITerm Y] connect $net
-            $iterm connect $net
+            chain_buffer $block $buffer_master ${name}_clktrim_$round [$iterm getNet] $iterm \
+                [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + 2 * $unit}]
             puts "cts: $name early by [format %.1f [expr {$target - $arrival}]] ps, chain lengthened"
         } else {
+            lappend settled $name
             continue
         }
         set changed 1

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # centres, so every bump sits on a strap of its own rail on M8 and on M9.
 set pitch 50.0
 set first 25.0
-set beside 2.0
+set beside 1.5
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -45,7 +45,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offs
 # M8 and M9 carry power alone, so their straps are wide and stand on the bump rows and columns.
 set strap_m7 $::env(STRAP_M7)
 set strap_top $::env(STRAP_TOP)
-set offset [expr {$first - $beside - $strap_top / 2}]
+# The first pair starts within a pitch of the core's edge, not at the first bump, so that the
+# south and west edges also lie under straps (their cells dropped most in run signoff-top-1).
+set offset [expr {fmod($first - $beside - $strap_top / 2, $::env(PITCH_TOP))}]
 add_pdn_stripe -grid core -layer M7 -width $strap_m7 -spacing 0.5 -pitch $::env(PITCH_M7) -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $strap_top -spacing [expr {2 * $beside - $strap_top}] -pitch $::env(PITCH_TOP) -offset $offset
 add_pdn_stripe -grid core -layer M9 -width $strap_top -spacing [expr {2 * $beside - $strap_top}] -pitch $::env(PITCH_TOP) -offset $offset
