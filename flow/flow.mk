@@ -169,12 +169,15 @@ $(PART_DIR)/%: DROP_LIMIT := 0.6
 $(TOP_DIR)/%: MACRO_W := fakeram7_128x64 0.002
 $(TOP_DIR)/%: DROP_LIMIT := 1.8
 export VIRUS_W_PER_MM2 := 3.0
+# M7 pairs every 2.7 um. M7 carried 0.5% of the top's routing (run route-top-12), and at 5.4 um
+# the hub still dropped 1.83% (run drop-top-9), at 2.7 um 1.61% (drop-top-10).
 export STRAP_M7 := 0.544
-export PITCH_M7 := 5.4
+export PITCH_M7 := 2.7
+# Eight VDD and VSS pairs of M8 and M9 straps for each 50 um bump pitch, 2 um wide, the layers'
+# widest. With four pairs the top dropped 3.13% at the floorplan's estimate, with six 2.24%, and
+# with eight, starting at the core's edge, 1.83% (runs drop-top-6, drop-top-7 and drop-top-9).
 export STRAP_TOP := 2.0
-# Six VDD and VSS pairs of M8 and M9 straps for each 50 um bump pitch. With four pairs the top
-# dropped 3.13% at the floorplan's estimate, with six 2.24% (runs drop-top-6 and drop-top-7).
-export PITCH_TOP := 8.3333
+export PITCH_TOP := 6.25
 $(PART_DIR)/%: GRID_SETTINGS = $(VIRUS_W_PER_MM2) $(MACRO_W)
 $(TOP_DIR)/%: GRID_SETTINGS = $(STRAP_M7) $(PITCH_M7) $(STRAP_TOP) $(PITCH_TOP) $(VIRUS_W_PER_MM2) $(MACRO_W)
 pdn-$(PART): $(PART_DIR)/pdn.odb

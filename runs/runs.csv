@@ -66,3 +66,6 @@ signoff-top-1,aarhus_eq,sign-off,route-top-12 with fill; partition views of rout
 flat-sta-1,aarhus_eq,flat timing,route-4 four times and route-top-12 with their SPEFs; 2 sessions at a time; 5 min 34 s,,,,-29.3,-806.6,-109.2,,,func SS hold -72.8 ps; shift hold -85.6 ps SS -109.2 ps FF; every loaded net annotated
 gates-part-1,subcarrier_eq,gate checks,final netlist of route-4; Icarus,,4865,,,,,,,scan shift passes all 8 chains (190 s); four-state reset run passes (84 s)
 ci-5,subcarrier_eq,detail place,clean clone of aadc97e with the lock folder beside it and an empty HOME; .ci/run as committed (8 threads),,,,,,,,,7 passed and 0 failed in 19 min 54 s (units 15 8 180 s; sign-off partition 98 s and top 402 s; flow 490 s)
+drop-top-8,aarhus_eq,floorplan drop,as drop-top-7 with pairs 3 um wide,,,,,,,,,stopped: M8 and M9 are at most 2 um wide (PDN-0107)
+drop-top-9,aarhus_eq,floorplan drop,eight M8 and M9 pairs a bump pitch (6.25 um) with 1 um inside a pair; pairs from the core's edge; M7 at 5.4 um,,,,,,,,,VDD 1.66% VSS 1.83% against 1.8%; the same pairs from the first bump row gave VDD 1.83% VSS 1.90%; six pairs from the core's edge VDD 1.97% VSS 2.22%
+drop-top-10,aarhus_eq,floorplan drop,as drop-top-9 with M7 pairs every 2.7 um,,,,,,,,,VDD 1.32% VSS 1.61% against 1.8%; worst VSS in the hub

@@ -11,7 +11,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps on a 50 um checkerboard over the L
-# Each bump column and row carries one VDD and one VSS strap, 2 um either side of the bump
+# Each bump column and row carries one VDD and one VSS strap, 1.5 um either side of the bump
 # centres, so every bump sits on a strap of its own rail on M8 and on M9.
 set pitch 50.0
 set first 25.0
