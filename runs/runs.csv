@@ -69,3 +69,6 @@ ci-5,subcarrier_eq,detail place,clean clone of aadc97e with the lock folder besi
 drop-top-8,aarhus_eq,floorplan drop,as drop-top-7 with pairs 3 um wide,,,,,,,,,stopped: M8 and M9 are at most 2 um wide (PDN-0107)
 drop-top-9,aarhus_eq,floorplan drop,eight M8 and M9 pairs a bump pitch (6.25 um) with 1 um inside a pair; pairs from the core's edge; M7 at 5.4 um,,,,,,,,,VDD 1.66% VSS 1.83% against 1.8%; the same pairs from the first bump row gave VDD 1.83% VSS 1.90%; six pairs from the core's edge VDD 1.97% VSS 2.22%
 drop-top-10,aarhus_eq,floorplan drop,as drop-top-9 with M7 pairs every 2.7 um,,,,,,,,,VDD 1.32% VSS 1.61% against 1.8%; worst VSS in the hub
+cts-top-13,aarhus_eq,cts,chains shortened while over 20 ps late; scan_en free with the ports' maximum delay,,,,-2414.9,,,,,stopped: the partitions' views asked for their enable tree within one cycle (-2.4 ns at u_sc2/scan_en); shortening u_sc3's chain gained nothing (wire-bound)
+groute-top-14,aarhus_eq,groute,partition chains trimmed to the registers' mean less the insertion; scan_en free for hold; clock routed on M4 to M7; hold repair at global route; previous grid,,,,-119.6,-309.8,20.8,0,,three symbol outputs -119.6 to -34.5 ps and the estimator's accumulators to -23.4 ps on global-route wires; 3794 hold buffers; one output net at 511 ps of slew after setup repair; pins 344 to 403 ps against 339 ps
+cts-top-15,aarhus_eq,cts,as groute-top-14 with the 441 port registers behind a buffer of their own,,,,-416.3,,-784.2,,,stopped: the tree builder's latency balancing put 40 delay buffers ahead of the AXI clock gate (its pin at 1082 ps) and spread core_clk over 335 ps; legalization failed after 5596 hold buffers; not kept

@@ -56,6 +56,9 @@ puts "groute: before repair [exec cat $reports/groute_summary_before_repair.rpt]
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 35 -max_passes 5 -max_utilization 75
 repair_timing -hold -hold_margin 25 -max_utilization 75
+# Repair slew again, since setup repair rebuffers long nets: an output's last net came out at
+# 511 ps of slew (run groute-top-14).
+repair_design -slew_margin 20
 
 # Legalize and route the nets that moved
 global_route -start_incremental
