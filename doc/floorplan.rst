@@ -199,13 +199,14 @@ the M6 straps that cross them.
 
 The top's own rows get the partition's rails and M5 and M6 straps (the
 2.7 um pitch leaves straps of both rails in a 4 um channel), and the top
-adds M7 straps of 0.544 um at a 5.4 um pitch, which join the
+adds M7 straps of 0.544 um at a 2.7 um pitch, which join the
 partitions' M6 pins, and M8 and M9 straps of 2.0 um (the layers' widest)
 that carry power alone.
 The bumps lie on a 50 um grid over the L, VDD and VSS in a checkerboard, so
 each rail has one bump for every 5,000 um2. The M8 and M9 straps come in
-VDD and VSS pairs 8.333 um apart (six pairs for each bump pitch), and every
-bump row and column has such a pair 2 um either side of the bump centres.
+VDD and VSS pairs 6.25 um apart (eight pairs for each bump pitch), starting
+within a pitch of the core's edge, and every bump row and column has such a
+pair 1.5 um either side of the bump centres.
 The power grid stage finds, for each bump, the M9 strap of its own rail
 under the pad and feeds it there at up to five points 3 um apart, which
 ``make -f flow/flow.mk bump-sources`` writes into
@@ -249,8 +250,24 @@ kept in ``runs/``.
      - 2.20%
      - 2.24%
      - ``drop-top-7``
+   * - ``aarhus_eq``, eight pairs from the core's edge, M7 every 5.4 um
+     - 1.8%
+     - 1.66%
+     - 1.83%
+     - ``drop-top-9``
+   * - ``aarhus_eq``, eight pairs from the core's edge, M7 every 2.7 um
+     - 1.8%
+     - 1.32%
+     - 1.61%
+     - ``drop-top-10``
 
-The top does not meet its limit at this estimate. Up to run ``drop-top-5``
+With six pairs the top did not meet its limit at this estimate, and
+signoff measured 2.24% VDD and 2.30% VSS on the routed top
+(``signoff-top-1``). The pairs started at the first bump row, so the cells
+below it along the south edge had no M8 or M9 over them. M8 and M9 are at
+their widest, so the grid now has eight pairs a bump pitch from the core's
+edge, and M7 pairs every 2.7 um, since M7 carried 0.5% of the top's routing
+(``route-top-12``). Up to run ``drop-top-5``
 each bump's feed points lay on the other rail's strap next to it, and the
 solver joined them to the nearest node of the right rail, which hid part of
 the strap's resistance. With the feeds on the own rail (``drop-top-6``) the

@@ -118,8 +118,10 @@ ties each scan enable to ``scan_en``. First stages of synchronizers
 (``sync_first``) are left off the chains. After global placement,
 ``scan.py stitch`` cuts the flops into eight vertical bands of equal count
 and snakes through each band from ``scan_in[k]`` to ``scan_out[k]``. The
-tie cell that drove ``scan_out`` in the RTL is removed. Note that the scan
-flops have only ``QN``, so each chain inverts at every stage.
+last flop drives the buffer that synthesis put behind the tied-off
+``scan_out`` port, so each ``scan_out`` keeps a port buffer, and the tie
+cell is removed. Note that the scan flops have only ``QN``, so each chain
+inverts at every stage.
 
 At the top, ``scan_thread.py`` then threads each chain through the four
 partitions' own chains of the same index, in the order ``u_sc3``, ``u_sc0``,
@@ -134,7 +136,9 @@ Placement
 ---------
 
 Global placement is timing driven at a target density of 0.62. After the
-chains are stitched, ``repair_design`` buffers long and heavy nets,
+chains are stitched, each constant load gets a tie cell of its own beside
+it (``repair_tie_fanout``), the top's inputs get port buffers
+(``buffer_ports -inputs``), ``repair_design`` buffers long and heavy nets,
 ``repair_timing`` repairs setup at the placement estimate, and the cells
 are legalized.
 
@@ -149,6 +153,13 @@ names either signal or a scan enable pin. Timing is then reported at the SS
 corner with the functional SDC, which carries 5% derates and 30 ps of setup
 uncertainty. Signals route on M2 to M6 in the partition and on M2 to M7 at
 the top.
+
+The functional SDC holds ``scan_en`` at 0, so a flow that reads it as
+written repairs no hold path from the enable or into ``SI``. From the clock
+tree on, each stage therefore sources ``scan_free.tcl`` after the SDC: it
+lifts the case analysis on ``scan_en``, gives it the ports' minimum input
+delay and takes out its setup paths, whose budget is the shift mode's. Sign-off
+reads the SDCs as written.
 
 Clock tree
 ----------
@@ -195,7 +206,12 @@ got a long wire from that net. Each partition is therefore driven from the
 mux by a chain of ``BUFx12`` of its own, laid along the channels to its
 ``clk`` pin, with as many buffers as bring the pin to the registers' mean
 arrival less the partition's insertion delay (the mean of its earliest and
-latest register in its SS view, 209 ps). The tap banks are hung on the
+latest register in its SS view, 209 ps). The chains are sized before the
+root buffer and the clock wire repair, which move the registers' mean, so
+the script then trims each chain: it takes out the last buffer while the
+pin is over 20 ps late and adds one beside the pin while it is over 20 ps
+early, and puts a buffer back where taking it out gained under 5 ps, as on
+the far partition's chain, whose delay is mostly wire. The tap banks are hung on the
 nearest register leaf, buffered, and moved up the tree to the registers'
 mean arrival. The AXI clock gate stays connected, because the tree builder
 balances the gated tree against its parent only while the gate is on it.
@@ -203,8 +219,11 @@ balances the gated tree against its parent only while the gate is on it.
 Global route
 ------------
 
-Signals and the clock route on M2 to M6 in the partition and on M2 to M7 at
-the top. M1 holds the rails. The layer
+Signals route on M2 to M6 in the partition and on M2 to M7 at the top. M1
+holds the rails. The partition's clock routes on the same layers; the top's
+clock keeps to M4 to M7 (``CLOCK_LAYERS``), the layers that its tree was
+estimated on, since on M2 and M3 its long leaf wires reached 330 ps of slew.
+The layer
 adjustments are set by ``ROUTE_ADJUSTMENTS`` in ``flow/flow.mk``:
 
 .. list-table::
@@ -224,8 +243,9 @@ adjustments are set by ``ROUTE_ADJUSTMENTS`` in ``flow/flow.mk``:
      - 0.15
 
 The router writes ``reports/groute_congestion.rpt`` only when a routing cell
-overflows. Setup and then hold are repaired on the routed parasitics at
-both corners, hold with 5 ps of margin over the SDC's uncertainty. The cells
+overflows. Slew (20 ps of margin), setup (35 ps) and then hold (25 ps) are
+repaired on the routed parasitics at both corners, at both levels, and slew
+once more, since setup repair rebuffers long nets. The cells
 are legalized, and only the nets that the repair and legalization changed
 are routed again (``global_route -start_incremental`` and
 ``-end_incremental``, whose overflow goes to
