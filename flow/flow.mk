@@ -86,6 +86,8 @@ $(PART_DIR)/%: SCAN_THREAD :=
 $(PART_DIR)/%: SIGNAL_LAYERS := M2-M6
 $(PART_DIR)/%: CLOCK_LAYERS := M2-M6
 $(PART_DIR)/%: YOSYS_LIBS := $(REGFILE_LIB) $(RAM_LIB)
+$(PART_DIR)/%: SYNTH_SCRIPT := flow/yosys/synth.tcl
+$(PART_DIR)/%: SYNTH_EXTRA :=
 
 $(TOP_DIR)/%: LEVEL := $(TOP)
 $(TOP_DIR)/%: PARAMS :=
@@ -96,6 +98,9 @@ $(TOP_DIR)/%: MACRO_LIBS_FF := $(RAM_LIB) $(PART_LIB_FF)
 $(TOP_DIR)/%: SIGNAL_LAYERS := M2-M7
 $(TOP_DIR)/%: CLOCK_LAYERS := M4-M7
 $(TOP_DIR)/%: YOSYS_LIBS := $(REGFILE_LIB) $(RAM_LIB)
+# The top keeps equal and constant registers apart (flow/yosys/synth_top.tcl).
+$(TOP_DIR)/%: SYNTH_SCRIPT := flow/yosys/synth_top.tcl
+$(TOP_DIR)/%: SYNTH_EXTRA := flow/yosys/synth_top.tcl
 $(TOP_DIR)/%: SCAN_THREAD := $(SCRIPTS)/scan_thread.py
 
 stage_env = LEVEL=$(LEVEL) OUT_DIR=$(@D) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) MACRO_W="$(MACRO_W)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FF="$(MACRO_LIBS_FF)" \
@@ -109,7 +114,7 @@ synth-$(PART): $(PART_DIR)/synth.odb
 synth-$(TOP): $(TOP_DIR)/synth.odb
 
 LEVEL_RTL = $(shell $(PYTHON) $(SCRIPTS)/rtl_files.py --top $(LEVEL))
-SYNTH_INPUTS = $(LEVEL_RTL) flow/yosys/synth.tcl flow/yosys/abc_speed.script $(SCRIPTS)/cell_count.py
+SYNTH_INPUTS = $(LEVEL_RTL) flow/yosys/synth.tcl flow/yosys/abc_speed.script $(SCRIPTS)/cell_count.py $(SYNTH_EXTRA)
 
 $(BUILD)/%/synth.stamp: FORCE $(REGFILE_LIB) $(RAM_LIB)
 	@$(STAMP) $@ --setting "$(PARAMS)" --setting "$(BLACKBOXES)" --setting "$(SS_LIBS)" $(SYNTH_INPUTS) $(YOSYS_LIBS)
@@ -119,7 +124,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@echo "synth: $(LEVEL) $(PARAMS)"
 	TOP=$(LEVEL) OUT_DIR=$(@D) PARAMS="$(PARAMS)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" \
 	  MACRO_LIBS="$(YOSYS_LIBS)" DFF_LIB=$(DFF_LIB) ABC_SCRIPT=flow/yosys/abc_speed.script \
-	  $(YOSYS) -q -l $(@D)/synth.log -c flow/yosys/synth.tcl
+	  $(YOSYS) -q -l $(@D)/synth.log -c $(SYNTH_SCRIPT)
 	$(PYTHON) $(SCRIPTS)/cell_count.py $(@D)/synth_stat.json --params "$(PARAMS)" > $(@D)/cell_count.txt
 	@cat $(@D)/cell_count.txt
 

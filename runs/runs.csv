@@ -72,3 +72,4 @@ drop-top-10,aarhus_eq,floorplan drop,as drop-top-9 with M7 pairs every 2.7 um,,,
 cts-top-13,aarhus_eq,cts,chains shortened while over 20 ps late; scan_en free with the ports' maximum delay,,,,-2414.9,,,,,stopped: the partitions' views asked for their enable tree within one cycle (-2.4 ns at u_sc2/scan_en); shortening u_sc3's chain gained nothing (wire-bound)
 groute-top-14,aarhus_eq,groute,partition chains trimmed to the registers' mean less the insertion; scan_en free for hold; clock routed on M4 to M7; hold repair at global route; previous grid,,,,-119.6,-309.8,20.8,0,,three symbol outputs -119.6 to -34.5 ps and the estimator's accumulators to -23.4 ps on global-route wires; 3794 hold buffers; one output net at 511 ps of slew after setup repair; pins 344 to 403 ps against 339 ps
 cts-top-15,aarhus_eq,cts,as groute-top-14 with the 441 port registers behind a buffer of their own,,,,-416.3,,-784.2,,,stopped: the tree builder's latency balancing put 40 delay buffers ahead of the AXI clock gate (its pin at 1082 ps) and spread core_clk over 335 ps; legalization failed after 5596 hold buffers; not kept
+synth-top-17,aarhus_eq,synth,flow/yosys/synth_top.tcl: registers kept apart after the unpacked arrays are mapped,31816,4648,,,,,,,656 more flops than synth-top with merging (3992); signoff rtl on this synthesized netlist passes all items (a probe configuration in build/; not a sign-off run)
