@@ -289,10 +289,12 @@ finish-$(PART): $(PART_DIR)/final.odb
 finish-$(TOP): $(TOP_DIR)/final.odb
 
 $(BUILD)/%/finish.stamp: $(BUILD)/%/route.odb FORCE
-	@$(STAMP) $@ $(@D)/route.odb $(SCRIPTS)/finish.tcl
+	@$(STAMP) $@ --setting "$(MACRO_LIBS)" $(@D)/route.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl flow/constraints/$(LEVEL).func.sdc
 
 $(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp
 	@echo "finish: $(LEVEL)"
+	$(openroad_run) $(SCRIPTS)/slew_swap.tcl > $(@D)/slew_swap.log 2>&1 || (tail -20 $(@D)/slew_swap.log; exit 1)
+	@tail -1 $(@D)/slew_swap.log
 	$(openroad_run) $(SCRIPTS)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
@@ -306,6 +308,11 @@ $(PART_DIR)/%: MACRO_GDS :=
 $(TOP_DIR)/%: MACRO_GDS := $(PART_DIR)/final.gds
 gds-$(PART): $(PART_DIR)/final.gds
 gds-$(TOP): $(TOP_DIR)/final.gds
+# The top's GDS holds the partition's, so it follows it, unless the top takes the partition as
+# it stands (TOP_ONLY=1).
+ifneq ($(TOP_ONLY),1)
+$(TOP_DIR)/final.gds: $(PART_DIR)/final.gds
+endif
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def
 	@echo "gds: $(LEVEL)"

@@ -3,6 +3,21 @@
 read_db $::env(OUT_DIR)/route.odb
 set reports $::env(OUT_DIR)/reports
 
+# Swap the threshold voltages that slew_swap.tcl chose
+set handle [open $::env(OUT_DIR)/slew_swap.txt]
+foreach line [split [read $handle] "\n"] {
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] != 2} continue
+    set inst [[ord::get_db_block] findInst [lindex $fields 0]]
+    set master [[ord::get_db] findMaster [lindex $fields 1]]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+        error "finish: cannot swap [lindex $fields 0] to [lindex $fields 1]"
+    }
+    $inst swapMaster $master
+    puts "finish: [lindex $fields 0] is now [lindex $fields 1]"
+}
+close $handle
+
 # Fill the empty sites
 # The placer matches each gap to the threshold voltage of the cells beside it, so every flavour
 # needs its own fillers (DPL-0050).
