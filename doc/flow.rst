@@ -105,14 +105,6 @@ follow what is known to close timing on ASAP7:
 * Clock gates are the ``ICGx1_ASAP7_75t_R`` cells that the RTL instantiates
   in ``eq_clock_gate``, and the test clock mux is the RTL's own cells.
 
-At the top, ``flow/yosys/synth_top.tcl`` runs the same script but keeps
-every register apart: it maps the unpacked arrays to registers after the
-coarse steps and marks every register ``keep`` before the fine
-optimization. Merged, the lanes' equal distribution registers would drive
-all four partitions from one place, and signoff's RTL comparison found 437
-RTL registers without a partner. The top then has 4,648 registers at
-synthesis instead of 3,992.
-
 The flop library is LVT, so the registers are LVT. The share of SLVT cells
 must stay at or below 28%, and ``cell_count.txt`` beside each netlist
 reports it.

@@ -98,9 +98,8 @@ $(TOP_DIR)/%: MACRO_LIBS_FF := $(RAM_LIB) $(PART_LIB_FF)
 $(TOP_DIR)/%: SIGNAL_LAYERS := M2-M7
 $(TOP_DIR)/%: CLOCK_LAYERS := M4-M7
 $(TOP_DIR)/%: YOSYS_LIBS := $(REGFILE_LIB) $(RAM_LIB)
-# The top keeps equal and constant registers apart (flow/yosys/synth_top.tcl).
-$(TOP_DIR)/%: SYNTH_SCRIPT := flow/yosys/synth_top.tcl
-$(TOP_DIR)/%: SYNTH_EXTRA := flow/yosys/synth_top.tcl
+$(TOP_DIR)/%: SYNTH_SCRIPT := flow/yosys/synth.tcl
+$(TOP_DIR)/%: SYNTH_EXTRA :=
 $(TOP_DIR)/%: SCAN_THREAD := $(SCRIPTS)/scan_thread.py
 
 stage_env = LEVEL=$(LEVEL) OUT_DIR=$(@D) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) MACRO_W="$(MACRO_W)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FF="$(MACRO_LIBS_FF)" \

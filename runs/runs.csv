@@ -73,3 +73,4 @@ cts-top-13,aarhus_eq,cts,chains shortened while over 20 ps late; scan_en free wi
 groute-top-14,aarhus_eq,groute,partition chains trimmed to the registers' mean less the insertion; scan_en free for hold; clock routed on M4 to M7; hold repair at global route; previous grid,,,,-119.6,-309.8,20.8,0,,three symbol outputs -119.6 to -34.5 ps and the estimator's accumulators to -23.4 ps on global-route wires; 3794 hold buffers; one output net at 511 ps of slew after setup repair; pins 344 to 403 ps against 339 ps
 cts-top-15,aarhus_eq,cts,as groute-top-14 with the 441 port registers behind a buffer of their own,,,,-416.3,,-784.2,,,stopped: the tree builder's latency balancing put 40 delay buffers ahead of the AXI clock gate (its pin at 1082 ps) and spread core_clk over 335 ps; legalization failed after 5596 hold buffers; not kept
 synth-top-17,aarhus_eq,synth,flow/yosys/synth_top.tcl: registers kept apart after the unpacked arrays are mapped,31816,4648,,,,,,,656 more flops than synth-top with merging (3992); signoff rtl on this synthesized netlist passes all items (a probe configuration in build/; not a sign-off run)
+groute-top-18,aarhus_eq,groute (stopped),clean clone; synth-top-17's netlist with every register kept (4648 flops); views of the clean partition; 8 threads,,4648,,,,,,,stopped: legalization after 645 hold buffers failed on two sample registers of u_channel0 in a full channel (DPL-0036); the top goes back to the merged netlist (3992 flops)
