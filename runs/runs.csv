@@ -74,3 +74,4 @@ groute-top-14,aarhus_eq,groute,partition chains trimmed to the registers' mean l
 cts-top-15,aarhus_eq,cts,as groute-top-14 with the 441 port registers behind a buffer of their own,,,,-416.3,,-784.2,,,stopped: the tree builder's latency balancing put 40 delay buffers ahead of the AXI clock gate (its pin at 1082 ps) and spread core_clk over 335 ps; legalization failed after 5596 hold buffers; not kept
 synth-top-17,aarhus_eq,synth,flow/yosys/synth_top.tcl: registers kept apart after the unpacked arrays are mapped,31816,4648,,,,,,,656 more flops than synth-top with merging (3992); signoff rtl on this synthesized netlist passes all items (a probe configuration in build/; not a sign-off run)
 groute-top-18,aarhus_eq,groute (stopped),clean clone; synth-top-17's netlist with every register kept (4648 flops); views of the clean partition; 8 threads,,4648,,,,,,,stopped: legalization after 645 hold buffers failed on two sample registers of u_channel0 in a full channel (DPL-0036); the top goes back to the merged netlist (3992 flops)
+route-top-16,aarhus_eq,gds,trial of the top's new flow on route-4's views (TOP_ONLY=1): scan_en free for hold; partition chains trimmed; clock on M4 to M7; hold repair at global route; eight M8/M9 pairs a bump pitch and M7 every 2.7 um; 6 threads,,,,-63.3,-336.4,13.6,0,0,global route: three symbol outputs -63.3 to -54.4 ps and the estimator's accumulators to -28.8 ps; 3794 hold buffers at the tree and 89 at global route; detailed route clean in 32 min 37 s
