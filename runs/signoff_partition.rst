@@ -6,7 +6,80 @@ partition (``final.odb``, ``final.gds``) and the synthesized netlist. The
 delay lines have typical-only timing and an estimated 3 mW each, so paths
 through them, the power and the drop are estimates.
 
+
+Clean run (``signoff-part-3``, route-5): SIGNOFF PASS
+-----------------------------------------------------
+
+``route-5`` was built by ``make signoff`` in a clean clone of c482cdc, with
+hold repaired while ``scan_en`` is free (``scan_free.tcl``), port buffers
+kept on ``scan_out``, one tie cell for each constant load and slew and
+setup margins of 20 and 35 ps at global route. The clone was then moved to
+a0c31f9, whose finish stage swaps the driver of one net at 320.07 ps of
+slew to SLVT (``slew_swap.tcl``); the partition's views came out byte for
+byte the same. ``signoff run signoff/subcarrier_eq.toml -j 4 --record``
+took 20 minutes::
+
+    SIGNOFF PASS subcarrier_eq: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +2.7 ps
+     - +25.8 ps
+   * - ``func``
+     - TT
+     - +151.7 ps
+     - +12.2 ps
+   * - ``func``
+     - FF
+     - +178.8 ps
+     - +2.5 ps
+   * - ``shift``
+     - SS
+     - +2,996 ps
+     - +25.8 ps
+   * - ``shift``
+     - TT
+     - +3,354 ps
+     - +12.2 ps
+   * - ``shift``
+     - FF
+     - +3,564 ps
+     - +2.5 ps
+
+The worst setup path runs from ``u_align_control.word`` to
+``u_butterfly.product_sum``; the worst hold path is ``scan_in[1]`` to a scan
+input. Both margins are thin; the flat timing of the whole chip times the
+same paths with the top's clock at the partitions' pins.
+
+.. list-table:: Other figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - DRC markers judged, routing markers
+     - 0, 0
+   * - LVS, equivalence, RTL comparison, gate simulation, crossings
+     - pass
+   * - Cells placed, utilization
+     - 67,599, 57.9%
+   * - Wire, vias
+     - 408,153 um, 713,390
+   * - Clock latency, skew, port skew, clock slew
+     - 263 ps, 35.1 ps, 17.9 ps, 19.7 ps
+   * - Power at the virus
+     - 48.27 mW, of which 6.07 mW are the delay lines' estimate
+   * - Static drop
+     - VDD 0.307% (2.15 mV), VSS 0.360% (2.52 mV) against 0.6%
+
 First run (``signoff-part-1``, route-3)
+---------------------------------------
 ---------------------------------------
 
 The run took 16 minutes. Every layout and function check passed, and the
