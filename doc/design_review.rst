@@ -71,9 +71,10 @@ top-level testbench, described in `the verification page
      - signoff ``gatesim`` with the bit-exact symbol check, four-state
        Icarus run after reset
      - partition: synthesized and final netlists pass every run from
-       random starts and all ones (``signoff-part-2``), and the four-state
+       random starts and all ones (``signoff-part-3``), and the four-state
        run passes on the final netlist (``runs/gate_checks.rst``); top:
-       final netlist not yet simulated
+       signoff ``gatesim`` passes on the final netlist (``signoff-top-2``),
+       four-state run in ``runs/gate_checks.rst``
    * - R5
      - A flush pattern shifts a 0 into a registered ``scan_en`` and the
        next edge captures. A 0 in a registered ``test_mode`` switches the
@@ -96,8 +97,8 @@ top-level testbench, described in `the verification page
      - signoff ``power`` showing 3.000 mW for each regfile in the
        partition and 2.000 mW for each tap bank at the top, from the
        Liberty copies that ``flow/scripts/strip_power.py`` writes
-     - partition: 6.07 mW for the two delay lines in 48.26 mW
-       (``signoff-part-2``); top: see its sign-off record
+     - partition: 6.07 mW for the two delay lines in 48.27 mW
+       (``signoff-part-3``); top: see its sign-off record
    * - R7
      - A 50 um checkerboard gives each rail one bump per 5,000 um². At 2
        to 3 W/mm² a stock mesh scales to about 3 to 5% drop against the
@@ -109,9 +110,11 @@ top-level testbench, described in `the verification page
      - Floorplan-stage drop estimate (``runs/pdn_partition.rst``,
        ``runs/place_top.rst``), signoff ``ir`` at the top with the bump
        positions, maps before and after each repair
-     - partition 0.354% signed off at virus power (``signoff-part-2``);
-       top floorplan estimate 2.20% with six strap pairs a bump pitch
-       (``drop-top-7``, not met), signoff run in its sign-off record
+     - partition 0.360% signed off at virus power (``signoff-part-3``);
+       top 2.24% VDD and 2.30% VSS with six strap pairs a bump pitch
+       (``signoff-top-1``, the "before" maps), 1.35% VDD and 1.49% VSS with
+       eight pairs from the core's edge and M7 every 2.7 um
+       (``signoff-top-2``, the "after" maps): met
    * - R8
      - Registering the partial products of 80 real multipliers adds about
        5,000 flops. A 90 um partition grows to about 115 um and the FIR

@@ -259,7 +259,12 @@ Detailed route, fill and views
 ``detail_route.tcl`` routes on the level's signal layers from the global
 route's guides and fails on any unrouted net. The kit's technology LEF has
 no antenna rules, so ``check_antennas`` reports none by construction, and
-no diodes are inserted. ``finish.tcl`` fills the empty sites with decap and
+no diodes are inserted. Before fill, ``slew_swap.tcl`` extracts the
+routed database, lists the drivers of nets within 20 ps of the kit's 320 ps
+slew limit and ``finish.tcl`` gives them their SLVT flavour, which has the
+same outline and pins, so the routing stands (one inverter in the
+partition's ``route-5``, 91 drivers at the top in ``route-top-19``, two of
+them tree buffers). ``finish.tcl`` fills the empty sites with decap and
 filler cells, joins them to the supplies, and writes ``final.odb``,
 ``final.def`` and the netlist without physical cells (``final.v``) before
 extraction. It then extracts the parasitics with the kit's rules into

@@ -73,11 +73,13 @@ Items and rules
        any, lie on a grid whose columns and rows step by exactly 50 um, and
        every feed point lies on a strap of its own rail on M8 or M9. The
        bump centres are taken from the feed points, which follow the M9
-       straps. With six strap pairs a bump pitch the straps stand
-       8.3333 um apart and drift 2 nm a bump pitch, so the item fails on
-       49.998 um steps although the bumps themselves lie on the grid (run
-       ``signoff-top-1``); the check should read the bump centres
-       instead
+       straps. With six strap pairs a bump pitch the straps stood
+       8.3333 um apart and drifted 2 nm a bump pitch, so the item failed on
+       49.998 um steps although the bumps lay on the grid (run
+       ``signoff-top-1``). With eight pairs the straps stand exactly
+       6.25 um apart. The check still derives the centres from the feed
+       points, which is a weakness: it would fail a correct grid whose
+       straps drift
    * - ``ir``
      - 3% per rail at 1.25 times virus power
      - both sign-off reports and ``signoff/aarhus_eq.toml``

@@ -78,3 +78,4 @@ route-top-16,aarhus_eq,gds,trial of the top's new flow on route-4's views (TOP_O
 route-5,subcarrier_eq,gds,clean clone of c482cdc (make signoff); scan_en free for hold repair; scan_out port buffers; tie cells by load; slew 20 and setup 35 ps margins at global route; 8 threads; 64 min to GDS and views,67599,4865,8710.6,35.1,0,23.9,0,0,global route +35.1 ps setup and +23.9 ps hold (808 hold buffers at the tree, 4162 at global route); detailed route clean in 34 min; finish later given one SLVT swap (slew_swap.tcl) at a0c31f9
 signoff-part-3,subcarrier_eq,sign-off,route-5 with its SLVT swap; clean clone at a0c31f9; signoff run -j 4 --record; 20 min,67599,4865,8710.6,2.65,0,2.47,0,0,SIGNOFF PASS: 27 checks pass; setup +2.7 ps SS func (+2,996 ps shift); hold +2.5 ps FF; IR 0.360% (2.52 mV); power 48.27 mW (delay lines 6.07 mW estimated); utilization 57.9%; clock latency 263 ps and skew 35 ps
 ci-6,subcarrier_eq,detail place,clean clone of 9084c4f with the lock folder beside it and an empty HOME; .ci/run as committed (8 threads),,,,,,,,,7 passed and 0 failed in 20 min 26 s
+route-top-19,aarhus_eq,gds,make signoff in the clean clone at af22eb9 (merged netlist; route-5's views); partition chains trimmed (pins 342 to 399 ps against 333 ps); scan_en free for hold; clock on M4 to M7; eight M8/M9 pairs a bump pitch and M7 every 2.7 um; 8 threads; 68 min to GDS,,,72211,-75.3,-199.3,21.8,0,0,global route -75.3 ps (symbol outputs) and +21.8 ps hold; 3786 hold buffers at the tree and 938 at global route; detailed route clean in 26 min 17 s; 91 drivers swapped to SLVT at finish (two of them tree buffers)

@@ -3,9 +3,11 @@
 # Global route repairs slew on estimated wires, and a routed net can still end over the limit
 # (one pin at 320.1 ps against 320 ps in run signoff-clean-1). Each net within 20 ps of the
 # limit on the extracted wires gets its driver in the SLVT flavour, which has the same outline
-# and pins, so the routing stands. Clock nets are left alone, since a faster clock buffer moves
-# its leaves. The swaps go to slew_swap.txt, which finish.tcl applies to the routed database,
-# because extraction drops the router's patches from this session's copy.
+# and pins, so the routing stands. Loads that are clock pins are skipped, but a tree buffer whose
+# net to the next tree buffer is slow is swapped like any driver, which moves its leaves a few
+# picoseconds earlier (two at the top in run route-top-19). The swaps go to slew_swap.txt, which
+# finish.tcl applies to the routed database, because extraction drops the router's patches from
+# this session's copy.
 
 read_db $::env(OUT_DIR)/route.odb
 source $::env(PLATFORM)/liberty_suppressions.tcl
