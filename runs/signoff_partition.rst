@@ -80,7 +80,6 @@ same paths with the top's clock at the partitions' pins.
 
 First run (``signoff-part-1``, route-3)
 ---------------------------------------
----------------------------------------
 
 The run took 16 minutes. Every layout and function check passed, and the
 verdict was SIGNOFF FAIL only because most of ``signoff/pending``'s rows

@@ -1,6 +1,94 @@
 Top sign-off
 ============
 
+Clean run (``signoff-top-2``, ``route-top-19``)
+-----------------------------------------------
+
+``make signoff`` built the top in the clean clone at af22eb9 on the views
+of the clean partition ``route-5``, and ran ``signoff run
+signoff/aarhus_eq.toml -j 8`` (40 minutes, 2,406 s of it DRC). Against that
+run's pending list the verdict was SIGNOFF FAIL: the ``ir``, ``sdc`` and
+``structure`` rows had nothing left to fail under, and the recorded cell
+area had grown past its tolerance (5,201.7 against 4,853.4 um2, with the
+hold buffers that global route now inserts). Those rows are removed, and
+the run is repeated with ``--record`` (``signoff-top-3``). What stays open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - -15.4 ps (3 sample inputs)
+     - +33.0 ps
+   * - ``func``
+     - TT
+     - +57.5 ps
+     - +0.9 ps
+   * - ``func``
+     - FF
+     - +93.9 ps
+     - -24.9 ps (24 symbol pipeline stages)
+   * - ``shift``
+     - SS
+     - +2,061 ps
+     - -81.1 ps (38 AXI read outputs)
+   * - ``shift``
+     - TT
+     - +2,765 ps
+     - -71.7 ps
+   * - ``shift``
+     - FF
+     - +3,182 ps
+     - -65.8 ps
+
+One symbol output also misses output setup by 4.6 ps at SS. Eight pins
+exceed the 320 ps slew limit by up to 63 ps (``scan_lockup_2_u_sc0/D`` at
+383 ps), the port skew of ``core_clk`` is 137 ps against 47 ps (150 of 445
+port registers, the sample registers along the south edge up to 635 ps
+against a mean of 498 ps), and one channel register's clock slew is
+98.9 ps at TT against 60 ps. Equivalence fails only on the 32 partition
+``scan_in`` pins that the layout threads, and the RTL comparison on them
+and on the registers that synthesis merges across the lanes.
+
+.. list-table:: Other figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - DRC, LVS, routing, grid, placement, crossings, gate simulation
+     - pass (no judged marker, no router marker)
+   * - Bench, coverage, mutants
+     - pass
+   * - Cells placed, utilization, top cell area
+     - 40,839, 61.9%, 5,201.7 um2
+   * - Wire, vias
+     - 281,967 um, 365,297
+   * - Clock latency, skew, port skew, clock slew
+     - 639 ps, 331 ps, 180 ps, 98.9 ps
+   * - Power at the virus
+     - 218.8 mW, of which 197.1 mW are the partitions' own runs and the
+       tap banks' 2 mW estimates
+   * - Static drop at virus power
+     - VDD 1.35% (9.47 mV), VSS 1.49% (10.4 mV) against 1.8%, worst at
+       ``u_sc2``'s node
+
+The drop maps of this grid are the "after" maps,
+``aarhus_eq_ir_vdd_after.png`` and ``aarhus_eq_ir_vss_after.png``, red at
+1.8%. The grid has eight M8 and M9 strap pairs a bump pitch from the core's
+edge and M7 pairs every 2.7 um; the first grid's maps below are the
+"before" maps.
+
+.. image:: aarhus_eq_ir_vss_after.png
+   :width: 420
+   :alt: VSS drop of the routed top at virus power with the second grid, full scale 1.8%
+
+First run (``signoff-top-1``, ``route-top-12``)
+-----------------------------------------------
+
 ``signoff run signoff/aarhus_eq.toml -j 8 --record`` read the routed top
 (``route-top-12``, built with ``TOP_ONLY=1`` on the views of the routed
 partition ``route-4``) and the partition as a hardened block through its
@@ -9,8 +97,8 @@ LEF, GDS and SS, TT and FF views. This is the top's first full run
 timing and estimated power, so paths through them, the power and the drop
 are estimates.
 
-How the top was built
----------------------
+How the first top was built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first trees failed on their structure, not on their settings:
 
@@ -33,7 +121,7 @@ have needed more than 4,000 hold buffers, whose repair had not ended after
 25 minutes. The router cleared every marker in seven passes (27 minutes).
 
 Result
-------
+~~~~~~
 
 The run took 35 minutes, most of it DRC on 244 of the die's 1,218 windows.
 Its verdict was SIGNOFF FAIL, but the failed checks other than ``sdc``
@@ -97,7 +185,7 @@ Open items, from the run's own lines::
 The flat timing of the same databases is in ``flat_sta.rst``.
 
 Drop maps at virus power
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The maps of this first routed grid are kept as the "before" maps,
 ``aarhus_eq_ir_vdd.png`` and ``aarhus_eq_ir_vss.png``, with red at 1.8%.
