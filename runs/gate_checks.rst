@@ -28,8 +28,17 @@ through ``u_sc3``, ``u_sc0``, ``u_sc1`` and ``u_sc2`` and four lockup latches,
 and the shift took 41 minutes. Each check failed as it should on its bad
 case (a broken chain, a wrong scan enable, a control flop with an open D).
 
-Not run
--------
+Final netlists of the clean run (route-5, route-top-19)
+-------------------------------------------------------
 
-The scan shift and four-state runs on the top's final netlist were not
-made in this pass. The top's shift alone takes about 41 minutes in Icarus.
+``make signoff`` in the clean clone ran both checks on both final
+netlists. The partition's pass as before (scan shift 159 s, four-state
+56 s). The top's pass too::
+
+    scan_shift: chain 7: 2905 flops, 4 latches, through u_sc3 chain 7 (602), u_sc0 chain 7 (602), u_sc1 chain 7 (602), u_sc2 chain 7 (602), inverting
+    scan_shift: PASS aarhus_eq build/flow/aarhus_eq/final.v: 8 chains, 23450 flops (2436 s)
+    four_state: PASS aarhus_eq build/flow/aarhus_eq/final.v: 9 control outputs known for 400 cycles (302 s)
+
+Each top chain runs through the four partitions' chains of its index and
+four lockup latches, then the top's own flops: 2,935 flops in chains 0 to 6
+and 2,905 in chain 7. The shift took 41 minutes in Icarus.

@@ -79,3 +79,4 @@ route-5,subcarrier_eq,gds,clean clone of c482cdc (make signoff); scan_en free fo
 signoff-part-3,subcarrier_eq,sign-off,route-5 with its SLVT swap; clean clone at a0c31f9; signoff run -j 4 --record; 20 min,67599,4865,8710.6,2.65,0,2.47,0,0,SIGNOFF PASS: 27 checks pass; setup +2.7 ps SS func (+2,996 ps shift); hold +2.5 ps FF; IR 0.360% (2.52 mV); power 48.27 mW (delay lines 6.07 mW estimated); utilization 57.9%; clock latency 263 ps and skew 35 ps
 ci-6,subcarrier_eq,detail place,clean clone of 9084c4f with the lock folder beside it and an empty HOME; .ci/run as committed (8 threads),,,,,,,,,7 passed and 0 failed in 20 min 26 s
 route-top-19,aarhus_eq,gds,make signoff in the clean clone at af22eb9 (merged netlist; route-5's views); partition chains trimmed (pins 342 to 399 ps against 333 ps); scan_en free for hold; clock on M4 to M7; eight M8/M9 pairs a bump pitch and M7 every 2.7 um; 8 threads; 68 min to GDS,,,72211,-75.3,-199.3,21.8,0,0,global route -75.3 ps (symbol outputs) and +21.8 ps hold; 3786 hold buffers at the tree and 938 at global route; detailed route clean in 26 min 17 s; 91 drivers swapped to SLVT at finish (two of them tree buffers)
+gates-top-1,aarhus_eq,gate checks,final netlist of route-top-19 with route-5 inside; Icarus; beside signoff-top-2,,23450,,,,,,,scan shift passes all 8 chains through the four partitions and 32 lockup latches (2436 s); four-state reset run passes, 9 control outputs known (302 s)
