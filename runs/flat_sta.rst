@@ -1,6 +1,57 @@
 Flat timing across the hierarchy
 ================================
 
+Clean run (``flat-sta-2``)
+--------------------------
+
+``make signoff`` in the clean clone ran ``make -f checks/targets.mk
+flat-sta`` on the final netlists and SPEFs of ``route-5`` (four times) and
+``route-top-19``, with the top's SDC of each mode. It took 13 min 19 s
+beside the top's scan shift, and every loaded net was annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - ``func``
+     - SS
+     - -35.0 ps
+     - -164.1 ps
+     - +33.0 ps
+     - 0
+   * - ``func``
+     - FF
+     - +112.9 ps
+     - 0
+     - -28.7 ps
+     - -665.9 ps
+   * - ``shift``
+     - SS
+     - +1,916.5 ps
+     - 0
+     - -101.1 ps
+     - -3,573.5 ps
+   * - ``shift``
+     - FF
+     - +3,070.7 ps
+     - 0
+     - -85.0 ps
+     - -3,781.7 ps
+
+The first setup path of ``func`` at SS is a sample input, as in the top's
+sign-off. The first hold path of ``func`` at FF runs from a partition's
+symbol output into a channel's symbol pipeline, and those of ``shift`` from
+an AXI read register to its output. The reports lie in
+``build/targets/flat_sta``; only their first paths were read.
+
+First run (``flat-sta-1``)
+--------------------------
+
 ``make -j 2 -f checks/targets.mk flat-sta`` read both levels' final
 netlists and SPEFs (the partition of ``route-4`` four times, the top of
 ``route-top-12``) in OpenSTA, one session for each mode and corner, with

@@ -80,3 +80,6 @@ signoff-part-3,subcarrier_eq,sign-off,route-5 with its SLVT swap; clean clone at
 ci-6,subcarrier_eq,detail place,clean clone of 9084c4f with the lock folder beside it and an empty HOME; .ci/run as committed (8 threads),,,,,,,,,7 passed and 0 failed in 20 min 26 s
 route-top-19,aarhus_eq,gds,make signoff in the clean clone at af22eb9 (merged netlist; route-5's views); partition chains trimmed (pins 342 to 399 ps against 333 ps); scan_en free for hold; clock on M4 to M7; eight M8/M9 pairs a bump pitch and M7 every 2.7 um; 8 threads; 68 min to GDS,,,72211,-75.3,-199.3,21.8,0,0,global route -75.3 ps (symbol outputs) and +21.8 ps hold; 3786 hold buffers at the tree and 938 at global route; detailed route clean in 26 min 17 s; 91 drivers swapped to SLVT at finish (two of them tree buffers)
 gates-top-1,aarhus_eq,gate checks,final netlist of route-top-19 with route-5 inside; Icarus; beside signoff-top-2,,23450,,,,,,,scan shift passes all 8 chains through the four partitions and 32 lockup latches (2436 s); four-state reset run passes, 9 control outputs known (302 s)
+flat-sta-2,aarhus_eq,flat timing,route-5 four times and route-top-19 with their SPEFs; make signoff in the clean clone; 13 min 19 s,,,,-35.0,-164.1,-28.7,,,func FF hold -28.7 ps; shift hold -101.1 ps SS -85.0 ps FF; every loaded net annotated
+targets-2,aarhus_eq,targets,make signoff in the clean clone (route-5 and route-top-19; signoff-part-3 and signoff-top-2 reports),,,,,,,,,28 passed and 0 failed: SLVT 20.0% partition 17.4% top 19.7% chip; utilization 54.35% placed 57.51% final; channels 4.0 to 11.97 um; bumps on the 50 um grid; IR at 1.25 times 2.07% VDD 2.31% VSS; loop 10 cycles
+signoff-top-2,aarhus_eq,sign-off,route-top-19 with fill and 91 SLVT swaps; route-5 views; make signoff in the clean clone (af22eb9 flow; pending of a0c31f9); -j 8; 40 min,40839,3992,5201.7,-15.36,,-81.06,0,0,SIGNOFF FAIL on stale pending rows (ir sdc structure) and the cell area record; open slack (setup -15.4 SS; hold -24.9 FF; output hold -81.1 shift) electrical (8 pins to 383 ps) clocks (port skew 137 ps; clock slew 98.9 ps TT) equiv (32 threaded scan_in pins) rtl (merged registers and threaded scan_in); DRC LVS routing grid IR (1.35% VDD 1.49% VSS) power (218.8 mW; macros 197.1 mW) gatesim bench coverage mutants pass
