@@ -253,5 +253,6 @@ top-level testbench, described in `the verification page
        ``scan_en`` free, so capture paths are timed on ``scan_clk``. With
        S4 both domains also share one root.
      - signoff ``slack`` in ``shift`` at both corners
-     - partition: ``shift`` setup +3,035 ps, hold -3.3 ps at FF on scan
-       enable pins (``signoff-part-2``); top: see its sign-off record
+     - partition: ``shift`` setup +2,996 ps, hold +2.5 ps at FF
+       (``signoff-part-3``); top: ``shift`` setup +2,061 ps, output hold
+       -81.1 ps on the AXI read outputs (``signoff-top-2``)
