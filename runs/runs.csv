@@ -85,3 +85,4 @@ targets-2,aarhus_eq,targets,make signoff in the clean clone (route-5 and route-t
 signoff-top-2,aarhus_eq,sign-off,route-top-19 with fill and 91 SLVT swaps; route-5 views; make signoff in the clean clone (af22eb9 flow; pending of a0c31f9); -j 8; 40 min,40839,3992,5201.7,-15.36,,-81.06,0,0,SIGNOFF FAIL on stale pending rows (ir sdc structure) and the cell area record; open slack (setup -15.4 SS; hold -24.9 FF; output hold -81.1 shift) electrical (8 pins to 383 ps) clocks (port skew 137 ps; clock slew 98.9 ps TT) equiv (32 threaded scan_in pins) rtl (merged registers and threaded scan_in); DRC LVS routing grid IR (1.35% VDD 1.49% VSS) power (218.8 mW; macros 197.1 mW) gatesim bench coverage mutants pass
 make-signoff-1,both,make signoff,clean clone of c482cdc with the lock folder beside it; pulled to 57c95b5 before its top stages; 8 threads,,,,,,,,,flow_partition pass (3830 s); flow_top failed at global route (groute-top-18); the partition's finish stage then gained the SLVT swap (a0c31f9) and was rebuilt in the same clone
 make-signoff-2,both,make signoff,the same clone at af22eb9 (pending list of a0c31f9); 8 threads,,,,,,,,,flow_partition up to date; flow_top pass (4052 s); checks of both levels pass; flat timing and targets pass; signoff steps failed on stale pending rows (the partition's run was stopped and repeated as signoff-part-3); 6 of 8 steps pass
+signoff-top-3,aarhus_eq,sign-off,route-top-19 as signoff-top-2; pending list of 691fa11; signoff run -j 6 --record; 55 min,40839,3992,5201.7,-15.36,,-81.06,0,0,SIGNOFF OPEN: 24 checks pass (DRC LVS routing grid IR power gatesim crossings sdc structure bench coverage mutants); open slack clocks electrical equiv rtl as in signoff-top-2; figures recorded in runs/signoff.csv

@@ -11,7 +11,9 @@ run's pending list the verdict was SIGNOFF FAIL: the ``ir``, ``sdc`` and
 ``structure`` rows had nothing left to fail under, and the recorded cell
 area had grown past its tolerance (5,201.7 against 4,853.4 um2, with the
 hold buffers that global route now inserts). Those rows are removed, and
-the run is repeated with ``--record`` (``signoff-top-3``). What stays open:
+the run was repeated with ``--record`` (``signoff-top-3``, 55 minutes on
+6 threads): SIGNOFF OPEN, 24 checks pass, and equiv, rtl, slack, clocks and
+electrical stay open with the same figures. What stays open:
 
 .. list-table::
    :header-rows: 1
