@@ -86,3 +86,4 @@ signoff-top-2,aarhus_eq,sign-off,route-top-19 with fill and 91 SLVT swaps; route
 make-signoff-1,both,make signoff,clean clone of c482cdc with the lock folder beside it; pulled to 57c95b5 before its top stages; 8 threads,,,,,,,,,flow_partition pass (3830 s); flow_top failed at global route (groute-top-18); the partition's finish stage then gained the SLVT swap (a0c31f9) and was rebuilt in the same clone
 make-signoff-2,both,make signoff,the same clone at af22eb9 (pending list of a0c31f9); 8 threads,,,,,,,,,flow_partition up to date; flow_top pass (4052 s); checks of both levels pass; flat timing and targets pass; signoff steps failed on stale pending rows (the partition's run was stopped and repeated as signoff-part-3); 6 of 8 steps pass
 signoff-top-3,aarhus_eq,sign-off,route-top-19 as signoff-top-2; pending list of 691fa11; signoff run -j 6 --record; 55 min,40839,3992,5201.7,-15.36,,-81.06,0,0,SIGNOFF OPEN: 24 checks pass (DRC LVS routing grid IR power gatesim crossings sdc structure bench coverage mutants); open slack clocks electrical equiv rtl as in signoff-top-2; figures recorded in runs/signoff.csv
+try-rtl-1,aarhus_eq,sign-off (rtl only),route-top-12 as in signoff-top-1 with the merged registers listed under [[retimed]] (configuration not kept); -j 2,,,,,,,,,rtl still open: 74 registers' next states differ in the random runs and 231 macro inputs; the [[retimed]] entry was taken out again
