@@ -44,7 +44,7 @@ export PERIOD_PS := 941
 
 .PHONY: handoff views-aarhus_eq bump-sources all flow-ci synth floorplan pdn drop place sweep early check check-case check-sdc check-sdc-case lib FORCE
 .PHONY: synth-subcarrier_eq floorplan-subcarrier_eq pdn-subcarrier_eq place-subcarrier_eq cts-subcarrier_eq groute-subcarrier_eq route-subcarrier_eq eco-subcarrier_eq finish-subcarrier_eq gds-subcarrier_eq views-subcarrier_eq
-.PHONY: synth-aarhus_eq floorplan-aarhus_eq pdn-aarhus_eq place-aarhus_eq cts-aarhus_eq groute-aarhus_eq route-aarhus_eq eco-aarhus_eq finish-aarhus_eq gds-aarhus_eq
+.PHONY: synth-aarhus_eq floorplan-aarhus_eq pdn-aarhus_eq place-aarhus_eq cts-aarhus_eq groute-aarhus_eq route-aarhus_eq eco-aarhus_eq eco2-aarhus_eq finish-aarhus_eq gds-aarhus_eq
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -103,7 +103,7 @@ $(TOP_DIR)/%: SYNTH_EXTRA :=
 $(TOP_DIR)/%: SCAN_THREAD :=
 
 stage_env = LEVEL=$(LEVEL) OUT_DIR=$(@D) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) MACRO_W="$(MACRO_W)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FF="$(MACRO_LIBS_FF)" \
-            SDC_FUNC=flow/constraints/$(LEVEL).func.sdc
+            SDC_FUNC=flow/constraints/$(LEVEL).func.sdc FINISH_IN=$(FINISH_IN)
 openroad_run = $(stage_env) $(OPENROAD) -threads $(THREADS) -no_init -exit
 python_run = $(stage_env) $(OPENROAD) -threads $(THREADS) -python -exit
 
@@ -301,12 +301,37 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 	$(ECO_MARGINS) ECO_CORNER=ss ECO_IN=route ECO_OUT=eco_ss ECO_ROUTE=0 $(openroad_run) $(SCRIPTS)/eco.tcl 2>&1 | tee $(@D)/eco_ss.log; test $${PIPESTATUS[0]} -eq 0
 	$(ECO_MARGINS) ECO_CORNER=ff ECO_IN=eco_ss ECO_OUT=eco ECO_ROUTE=1 $(openroad_run) $(SCRIPTS)/eco.tcl 2>&1 | tee $(@D)/eco_ff.log; test $${PIPESTATUS[0]} -eq 0
 
+# Second repair of the top: slew and hold in func and shift at SS and FF, one session each, and a
+# detailed route of the changed nets among the other wires
+eco2-$(TOP): $(TOP_DIR)/eco2.odb
+eco2_run = $(ECO_MARGINS) SDC_SHIFT=flow/constraints/$(LEVEL).shift.sdc $(openroad_run) $(SCRIPTS)/eco2.tcl
+
+$(TOP_DIR)/eco2.stamp: $(TOP_DIR)/eco.odb FORCE
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(ECO_MARGINS) $(ROUTE_ADJUSTMENTS)" \
+	  $(@D)/eco.odb flow/constraints/$(LEVEL).func.sdc flow/constraints/$(LEVEL).shift.sdc $(SCRIPTS)/eco2.tcl $(SCRIPTS)/scan_free.tcl \
+	  $(SCRIPTS)/layer_rc.tcl
+
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.stamp
+	@echo "eco2: $(LEVEL)"
+	ECO_CORNER=ss ECO_MODE=func ECO_IN=eco ECO_OUT=eco2_1 ECO_ROUTE=0 $(eco2_run) 2>&1 | tee $(@D)/eco2_ss_func.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_CORNER=ss ECO_MODE=shift ECO_IN=eco2_1 ECO_OUT=eco2_2 ECO_ROUTE=0 $(eco2_run) 2>&1 | tee $(@D)/eco2_ss_shift.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_CORNER=ff ECO_MODE=shift ECO_IN=eco2_2 ECO_OUT=eco2_3 ECO_ROUTE=0 $(eco2_run) 2>&1 | tee $(@D)/eco2_ff_shift.log; test $${PIPESTATUS[0]} -eq 0
+	ECO_CORNER=ff ECO_MODE=func ECO_IN=eco2_3 ECO_OUT=eco2 ECO_ROUTE=1 $(eco2_run) 2>&1 | tee $(@D)/eco2_ff_func.log; test $${PIPESTATUS[0]} -eq 0
+
 # Fill, final database, netlist and parasitics
 finish-$(PART): $(PART_DIR)/final.odb
 finish-$(TOP): $(TOP_DIR)/final.odb
 
-$(BUILD)/%/finish.stamp: $(BUILD)/%/eco.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS)" $(@D)/eco.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl flow/constraints/$(LEVEL).func.sdc
+# The partition is finished from its first repair stage, the top from its second.
+$(PART_DIR)/%: FINISH_IN := eco
+$(TOP_DIR)/%: FINISH_IN := eco2
+$(PART_DIR)/finish.stamp: $(PART_DIR)/eco.odb FORCE
+	@$(STAMP) $@ --setting "$(MACRO_LIBS)" $(@D)/eco.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl \
+	  flow/reroute/$(LEVEL).txt flow/constraints/$(LEVEL).func.sdc
+
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco2.odb FORCE
+	@$(STAMP) $@ --setting "$(MACRO_LIBS)" $(@D)/eco2.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl \
+	  flow/constraints/$(LEVEL).func.sdc
 
 $(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp
 	@echo "finish: $(LEVEL)"

@@ -1,6 +1,6 @@
 # Fill and final files
 
-read_db $::env(OUT_DIR)/eco.odb
+read_db $::env(OUT_DIR)/$::env(FINISH_IN).odb
 set reports $::env(OUT_DIR)/reports
 
 # Swap the threshold voltages that slew_swap.tcl chose
@@ -17,6 +17,9 @@ foreach line [split [read $handle] "\n"] {
     puts "finish: [lindex $fields 0] is now [lindex $fields 1]"
 }
 close $handle
+
+# Route the listed nets again
+source flow/scripts/reroute.tcl
 
 # Fill the empty sites
 # The placer matches each gap to the threshold voltage of the cells beside it, so every flavour

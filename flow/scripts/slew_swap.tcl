@@ -9,7 +9,7 @@
 # finish.tcl applies to the routed database, because extraction drops the router's patches from
 # this session's copy.
 
-read_db $::env(OUT_DIR)/eco.odb
+read_db $::env(OUT_DIR)/$::env(FINISH_IN).odb
 source $::env(PLATFORM)/liberty_suppressions.tcl
 foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
     read_liberty $lib

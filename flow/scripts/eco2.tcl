@@ -1,0 +1,155 @@
+# Second timing repair on the routed top
+
+# The first repair stage routes the whole level again after its edits, and that route moved what
+# it had repaired (eco-top-1: FF hold +12.1 ps before the route, -8.2 ps after; a lockup latch
+# input of u_sc0 at 381 ps of slew at SS that was not over before). It also leaves out the shift
+# mode, where inputs timed from the scan clock's port mean missed hold at the registers behind the
+# AXI clock gate by up to 41 ps at SS. This stage repairs each mode and corner in a session of its
+# own, gives the changed nets new global routes there, and keeps every other wire: the last
+# session routes only the nets without wires.
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+set tag ${corner}_${mode}
+read_db $::env(OUT_DIR)/$::env(ECO_IN).odb
+set reports $::env(OUT_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Read the corner
+source $::env(PLATFORM)/liberty_suppressions.tcl
+if {$corner eq "ss"} {
+    set libs [concat $::env(LIB_FILES) $::env(MACRO_LIBS)]
+} else {
+    set libs [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS_FF)]
+}
+foreach lib $libs {
+    read_liberty $lib
+}
+source flow/scripts/layer_rc.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Read the mode's constraints
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+    read_sdc $::env(SDC_FUNC)
+    source flow/scripts/scan_free.tcl
+} else {
+    read_sdc $::env(SDC_SHIFT)
+}
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
+
+# Extract the routed wires
+# Nets that an earlier session changed have no wires yet, and so no parasitics here.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/eco2_${tag}.spef
+read_spef $::env(OUT_DIR)/eco2_${tag}.spef
+file delete $::env(OUT_DIR)/eco2_${tag}.spef
+
+proc report_eco2 {stage} {
+    global reports tag
+    set handle [open $reports/eco2_${tag}_$stage.rpt w]
+    puts $handle "$tag setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+    close $handle
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco2_${tag}_electrical_$stage.rpt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/eco2_${tag}_setup_$stage.rpt
+    report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/eco2_${tag}_hold_$stage.rpt
+    puts "eco2: $stage [exec cat $reports/eco2_${tag}_$stage.rpt]"
+}
+report_eco2 before
+
+# Note every cell and its master, to legalize only what the repair adds or resizes
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair slew at SS in func, and hold in every session
+global_route -start_incremental
+if {$tag eq "ss_func"} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Legalize the new and resized cells around the others
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name]} {
+        set before [dict get $masters $name]
+        regsub {_ASAP7_75t_(L|R|SL)$} $before {} before_stem
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+        if {$before_stem eq $stem} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+            continue
+        }
+    }
+    lappend changed $inst
+}
+if {[llength $changed]} {
+    detailed_placement
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $masters [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every net of a changed cell and route those nets globally
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+puts "eco2: $tag, [llength $changed] cells added or resized, [dict size $nets] nets rerouted globally"
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        lappend unrouted [$net getName]
+        if {[llength [$net getGuides]] == 0} {
+            error "eco2: net [$net getName] has neither wires nor guides"
+        }
+    }
+}
+puts "eco2: [llength $unrouted] nets without wires"
+if {!$::env(ECO_ROUTE)} {
+    write_db $::env(OUT_DIR)/$::env(ECO_OUT).odb
+    exit
+}
+
+# Route the nets without wires among the others
+if {[llength $unrouted]} {
+    detailed_route -output_drc $reports/eco2_drc.rpt -drc_report_iter_step 5 -verbose 1
+    if { ![design_is_routed] } {
+        error "eco2: unrouted nets remain"
+    }
+}
+# Write the database ahead of extraction, which drops the router's patches
+write_db $::env(OUT_DIR)/$::env(ECO_OUT).odb
+
+# Timing on the extracted wires after repair
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/eco2_${tag}_after.spef
+read_spef $::env(OUT_DIR)/eco2_${tag}_after.spef
+report_eco2 after
