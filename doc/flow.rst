@@ -71,10 +71,15 @@ lets you try the top's placement and tree before the partition is routed.
      - ``eco_ss.odb``, ``eco.odb``
      - Repair on the extracted wires, one corner a session, and a new
        route where cells were added
+   * - eco2 (top)
+     - ``eco2.tcl``
+     - ``eco2_1.odb`` to ``eco2_3.odb``, ``eco2.odb``
+     - Slew and hold repair in ``func`` and ``shift`` at SS and FF, one
+       session each, and a detailed route of the changed nets only
    * - finish
-     - ``finish.tcl``
+     - ``finish.tcl``, ``reroute.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - Fill, final netlist and extraction
+     - Listed nets routed again, fill, final netlist and extraction
    * - gds
      - KLayout (``def2stream.py`` of the installed flow)
      - ``final.gds``
@@ -342,6 +347,21 @@ a buffer costs one more detailed route of the level. The partition keeps
 20 ps of hold margin, since flat timing reads hold inside a block 4 to 6 ps
 worse than the block alone, and 12 ps of setup; the top keeps 12 ps of hold
 and 10 ps of setup. Both levels keep 10 ps of slew margin.
+
+The ``eco2`` stage (top only) repairs the database that ``eco`` routed
+again, in four sessions: slew and hold in ``func`` at SS, hold in ``shift``
+at SS and at FF, and hold in ``func`` at FF. ``shift`` is read with the
+shift SDC, so the inputs that it times from the scan clock's port mean to
+the registers behind the AXI clock gate are repaired too. Each session
+opens an incremental global route before its repair, takes the wires off
+the nets of the cells that it adds or resizes and gives those nets new
+guides; the last one routes only the nets without wires, among the others,
+so that what the sessions repaired stays as they saw it. The partition has
+no such stage: its sign-off passes ``shift``.
+
+``finish.tcl`` first routes again the nets that ``flow/reroute/LEVEL.txt``
+lists, each with its reason: wires that break a rule which the detailed
+router's last pass did not report, as sign-off's routing check found.
 
 During the clock tree and global route stages, where both corners are
 loaded, hold on paths to and from ``axi_clk`` is not repaired

@@ -5,8 +5,8 @@
 # input of u_sc0 at 381 ps of slew at SS that was not over before). It also leaves out the shift
 # mode, where inputs timed from the scan clock's port mean missed hold at the registers behind the
 # AXI clock gate by up to 41 ps at SS. This stage repairs each mode and corner in a session of its
-# own, gives the changed nets new global routes there, and keeps every other wire: the last
-# session routes only the nets without wires.
+# own and takes the wires off the nets that it changes. The last session routes the level globally
+# again and then routes only the nets without wires, among the others' wires.
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set tag ${corner}_${mode}
@@ -69,7 +69,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew at SS in func, and hold in every session
-global_route -start_incremental
 if {$tag eq "ss_func"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }
@@ -104,7 +103,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 global_connect
 
-# Take the wires off every net of a changed cell and route those nets globally
+# Take the wires off every net of a changed cell
 set nets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -120,16 +119,12 @@ dict for {name net} $nets {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
-puts "eco2: $tag, [llength $changed] cells added or resized, [dict size $nets] nets rerouted globally"
+puts "eco2: $tag, [llength $changed] cells added or resized, wires taken off [dict size $nets] nets"
 
 set unrouted {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
         lappend unrouted [$net getName]
-        if {[llength [$net getGuides]] == 0} {
-            error "eco2: net [$net getName] has neither wires nor guides"
-        }
     }
 }
 puts "eco2: [llength $unrouted] nets without wires"
@@ -139,7 +134,16 @@ if {!$::env(ECO_ROUTE)} {
 }
 
 # Route the nets without wires among the others
+# An incremental global route opened in a session that had not routed globally left the changed
+# nets with guides across the partitions' obstructions, and the detailed router then met 350,000
+# violations (first eco2 run). The global route is therefore run in full, for guides only.
 if {[llength $unrouted]} {
+    global_route -congestion_iterations 50 -congestion_report_file $reports/eco2_congestion.rpt -allow_congestion
+    foreach name $unrouted {
+        if {[llength [[$block findNet $name] getGuides]] == 0} {
+            error "eco2: net $name has neither wires nor guides"
+        }
+    }
     detailed_route -output_drc $reports/eco2_drc.rpt -drc_report_iter_step 5 -verbose 1
     if { ![design_is_routed] } {
         error "eco2: unrouted nets remain"
