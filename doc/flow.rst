@@ -353,10 +353,10 @@ again, in four sessions: slew and hold in ``func`` at SS, hold in ``shift``
 at SS and at FF, and hold in ``func`` at FF. ``shift`` is read with the
 shift SDC, so the inputs that it times from the scan clock's port mean to
 the registers behind the AXI clock gate are repaired too. Each session
-opens an incremental global route before its repair, takes the wires off
-the nets of the cells that it adds or resizes and gives those nets new
-guides; the last one routes only the nets without wires, among the others,
-so that what the sessions repaired stays as they saw it. The partition has
+takes the wires off the nets of the cells that it adds or resizes. The
+last one routes the level globally again, for guides only, and then routes
+only the nets without wires among the others, so that what the sessions
+repaired stays as they saw it. The partition has
 no such stage: its sign-off passes ``shift``.
 
 ``finish.tcl`` first routes again the nets that ``flow/reroute/LEVEL.txt``
