@@ -75,7 +75,7 @@ lets you try the top's placement and tree before the partition is routed.
      - ``eco2.tcl``
      - ``eco2_1.odb`` to ``eco2_3.odb``, ``eco2.odb``
      - Slew and hold repair in ``func`` and ``shift`` at SS and FF, one
-       session each, and a detailed route of the changed nets only
+       session each, and a new route of the level
    * - finish
      - ``finish.tcl``, ``reroute.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -353,10 +353,14 @@ again, in four sessions: slew and hold in ``func`` at SS, hold in ``shift``
 at SS and at FF, and hold in ``func`` at FF. ``shift`` is read with the
 shift SDC, so the inputs that it times from the scan clock's port mean to
 the registers behind the AXI clock gate are repaired too. Each session
-takes the wires off the nets of the cells that it adds or resizes. The
-last one routes the level globally again, for guides only, and then routes
-only the nets without wires among the others, so that what the sessions
-repaired stays as they saw it. The partition has
+takes the wires off the nets of the cells that it adds or resizes, and the
+last one routes the level again, as the ``eco`` stage does. A detailed
+route of only the changed nets among the others' wires met 350,000
+violations at a fifth of its first pass, after incremental and after full
+global routes (``eco2-top-1``, ``eco2-top-2``), so the route moves slack
+after the repair; the stage keeps 25 ps of hold margin for that and for
+the 7 to 14 ps by which sign-off read hold worse than the first stage's
+sessions. The partition has
 no such stage: its sign-off passes ``shift``.
 
 ``finish.tcl`` first routes again the nets that ``flow/reroute/LEVEL.txt``

@@ -5,8 +5,8 @@
 # input of u_sc0 at 381 ps of slew at SS that was not over before). It also leaves out the shift
 # mode, where inputs timed from the scan clock's port mean missed hold at the registers behind the
 # AXI clock gate by up to 41 ps at SS. This stage repairs each mode and corner in a session of its
-# own and takes the wires off the nets that it changes. The last session routes the level globally
-# again and then routes only the nets without wires, among the others' wires.
+# own, with 25 ps of hold margin against the route's shifts, and the last session routes the level
+# again.
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set tag ${corner}_${mode}
@@ -133,17 +133,18 @@ if {!$::env(ECO_ROUTE)} {
     exit
 }
 
-# Route the nets without wires among the others
-# An incremental global route opened in a session that had not routed globally left the changed
-# nets with guides across the partitions' obstructions, and the detailed router then met 350,000
-# violations (first eco2 run). The global route is therefore run in full, for guides only.
+# Route the level again
+# A detailed route of only the nets without wires, among the others' wires, met 350,000
+# violations at a fifth of its first pass, both after incremental global routes in each session
+# (eco2-top-1) and after a full global route (eco2-top-2). Every signal wire is therefore taken
+# off and the level routed again, as in the eco stage.
 if {[llength $unrouted]} {
-    global_route -congestion_iterations 50 -congestion_report_file $reports/eco2_congestion.rpt -allow_congestion
-    foreach name $unrouted {
-        if {[llength [[$block findNet $name] getGuides]] == 0} {
-            error "eco2: net $name has neither wires nor guides"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
+    global_route -congestion_iterations 50 -congestion_report_file $reports/eco2_congestion.rpt -allow_congestion
     detailed_route -output_drc $reports/eco2_drc.rpt -drc_report_iter_step 5 -verbose 1
     if { ![design_is_routed] } {
         error "eco2: unrouted nets remain"
