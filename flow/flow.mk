@@ -305,10 +305,11 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 # new route of the level. Sign-off read hold 7 to 14 ps worse than the flow's sessions
 # (signoff-top-4 against eco-top-1), and the new route moves slack too, hence 25 ps of hold margin.
 eco2-$(TOP): $(TOP_DIR)/eco2.odb
-eco2_run = ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=25 SDC_SHIFT=flow/constraints/$(LEVEL).shift.sdc $(openroad_run) $(SCRIPTS)/eco2.tcl
+ECO2_MARGINS := ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=25
+eco2_run = $(ECO2_MARGINS) SDC_SHIFT=flow/constraints/$(LEVEL).shift.sdc $(openroad_run) $(SCRIPTS)/eco2.tcl
 
 $(TOP_DIR)/eco2.stamp: $(TOP_DIR)/eco.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(eco2_run) $(ROUTE_ADJUSTMENTS)" \
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(ECO2_MARGINS) $(ROUTE_ADJUSTMENTS)" \
 	  $(@D)/eco.odb flow/constraints/$(LEVEL).func.sdc flow/constraints/$(LEVEL).shift.sdc $(SCRIPTS)/eco2.tcl $(SCRIPTS)/scan_free.tcl \
 	  $(SCRIPTS)/layer_rc.tcl
 
