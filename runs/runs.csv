@@ -156,6 +156,11 @@ cts-top-27,aarhus_eq,cts,place-top-24; cts_top.tcl as in cts-top-26; 10 threads,
 groute-top-27,aarhus_eq,global route,cts-top-27; 10 threads; 37 min,,,72245,0.00,0.00,21.68,0,,before repair -35.64 ps; 71 slew buffers; 1684 cells resized (1374 VT); 4091 hold buffers on 4270 endpoints; 16.2% of tracks used; 329455 um
 signoff-part-5,subcarrier_eq,sign-off,route-6 (release run make-signoff-3) with the fault models of 8442fbb and the pending list of 5abc406; signoff run -j 4 beside the top's flow; 41 min,67606,4865,8711.1,12.9,,15.5,,0,SIGNOFF OPEN: 28 passed; open routing (one Corner_Spacing marker on M3); setup +12.9 ps SS; hold +15.5 ps FF; drop 0.306% VDD 0.359% VSS; 48.31 mW
 route-top-27,aarhus_eq,detail route,groute-top-27; M2 to M7; 10 threads beside the partition's sign-off and a CI rehearsal; 52 min 44 s,,,,,,,0,0,markers by pass 8429 1102 564 ... 19 0; 268128 um of wire and 357365 vias; peak 19.0 GB
-eco-top-1,aarhus_eq,eco (running at hand-in),route-top-27 (release run make-signoff-3); slow-corner session then fast-corner session; 10 threads,,,,6.1,,-15.3,,,slow session: before setup 6.1 ps and hold -15.3 ps at SS on extracted wires; 16 slew buffers in 17 nets; 1 VT swap took setup to 11.4 ps; 16 hold buffers on 14 endpoints; fast session: before setup 98.8 ps and hold -9.4 ps at FF; 109 hold buffers on 93 endpoints; the top was being routed again at hand-in
+eco-top-1,aarhus_eq,eco,route-top-27 (release run make-signoff-3); slow-corner session then fast-corner session; 10 threads; the fast session's new route ran in the next session (make resumed in the same build folder at 72f594f; its inputs unchanged); 1 h 5 min,,,,99.7,,-8.2,,0,slow session: before setup 6.1 ps and hold -15.3 ps at SS on extracted wires; 16 slew buffers in 17 nets; 1 VT swap took setup to 11.4 ps; 16 hold buffers on 14 endpoints; fast session: before setup 98.8 ps and hold -9.4 ps at FF; 109 hold buffers on 93 endpoints (+12.1 ps before the route); after the new route setup 99.7 ps and hold -8.2 ps at FF (20 inputs of u_sc3 from scan_in and channel 3 stages); finish swapped 1 driver to SLVT
 make-signoff-3,both,make signoff (running at hand-in),clean clone of a88bdb9 with the lock folder beside it; pulled to b8a6399 and then 5abc406 (bench fault models and pending list) before the partition's sign-off; 10 threads,,,,,,,,,flow_partition pass (11266 s: route-6 and eco-part-3); partition sign-off signoff-part-4 then signoff-part-5 (OPEN on one routing marker); checks_partition pass (scan shift and four-state, 310 s); top through route-top-27 and eco-top-1, routing again after the repair at hand-in
 ci-8,subcarrier_eq,detail place,clean clone of 1e2cee9 with the lock folder beside it and an empty HOME; .ci/run as committed (8 threads) at low priority beside the release run's top route; later commits change only documents and run records,,,,,,,,,7 passed and 0 failed in 34 min (flow step 14.4 min)
+signoff-top-4,aarhus_eq,sign-off (logic and timing only),route-top-27 with eco-top-1 and its finish (release run); signoff run --only logic,timing -j 4; 10 min 20 s,,,,18.0,,-41.3,,,SIGNOFF FAIL on stale pending rows: equiv rtl and clocks pass (port skew and clock slew met); crossings structure size corners parasitics sdc constrained pass; slack open: hold func FF -15.0 ps (scan_in[6] to u_sc3; 45 endpoints); shift hold -41.3 ps SS (s_axi_awvalid to u_axi_slave.state[2]) -33.2 ps TT -30.4 ps FF (s_axi_wdata[28]); setup met in every mode and corner (+18.0 ps); electrical: 5 pins over 320 ps at SS (u_scan_lockup_sc0.q[3] D 381 ps; _51578_/A 341 ps)
+drc-repair-try-1,subcarrier_eq,finish (trial),route-6's eco.odb; drt::check_drc over the partition on the router's own gcell grid in four strips then reroute of every marker's nets; 8 threads,,,,,,,,,stopped: the check found 828 markers on 300 nets (763 on one net each; most on gcell edges) where sign-off keeps one; a check of the whole partition at once took 28.7 GB; replaced by a named list
+eco2-top-1,aarhus_eq,eco2 (trial),eco-top-1's database; four single-corner sessions with incremental global routes and a detailed route of the changed nets only; 8 threads,,,,,,,,,stopped at a fifth of the first detailed-route pass with 350330 violations (721 nets without wires after 6 slew cells and resizes and 397 hold buffers)
+eco2-top-2,aarhus_eq,eco2 (trial),as eco2-top-1 with a full global route before the detailed route of the changed nets; 8 threads,,,,,,,,,stopped at a fifth of the first pass with 350465 violations; the detailed router does not route only the changed nets of this top among its other wires
+reroute-part-1,subcarrier_eq,finish,route-6's eco.odb; finish.tcl with reroute.tcl on the two nets that flow/reroute/subcarrier_eq.txt lists; 6 threads beside eco2-top-1 and eco2-top-2; 56 min,,,,,,,,0,detailed route of the two nets among the others' wires ended with 0 violations (15 after the first pass); views rebuilt: LEF unchanged; Liberty within 2.0 ps of route-6's (scan_out[1] at SS; pbus_addr[3] at FF)
