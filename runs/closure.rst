@@ -160,6 +160,40 @@ stages that load both corners leave ``axi_clk`` hold out, because there
 its latency mixes the corners (design review C10), so these are first
 repaired here, one corner a session.
 
+Partition routing marker
+------------------------
+
+Before (``signoff-part-5``)::
+
+    fail markers: Corner Spacing/M3: _003498_ and net260 at 24.435 84.411 um
+
+Two wire ends on neighbouring M3 tracks (``_003498_`` at x = 24.417 um from
+y = 84.429 um up, ``net260`` at x = 24.453 um up to 84.393 um) stand 18 nm
+apart across and 8 nm along, a corner spacing that the detailed router's
+last pass after the repair stage's route did not report. Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What was done
+     - Result
+   * - ``signoff-part-4``, ``signoff-part-5``
+     - The repair stage's route of the whole partition, as in ``route-6``
+     - the marker stays; the router reported no violation
+   * - ``drc-repair-try-1``
+     - The router's own check over the routed partition on its gcell grid,
+       in four strips, and a new route of every marker's nets
+     - stopped: 828 markers on 300 nets, most on single nets at gcell
+       edges, where sign-off keeps one; the whole partition at once took
+       28.7 GB
+   * - ``reroute-part-1``
+     - ``finish.tcl`` routes again the two nets that
+       ``flow/reroute/subcarrier_eq.txt`` names, among the others' wires
+     - 0 violations after the router's passes; sign-off's routing check
+       passes (``routing-part-1``); views within 2.0 ps of ``route-6``'s,
+       LEF unchanged
+
 Drop at virus power
 -------------------
 

@@ -164,3 +164,5 @@ drc-repair-try-1,subcarrier_eq,finish (trial),route-6's eco.odb; drt::check_drc 
 eco2-top-1,aarhus_eq,eco2 (trial),eco-top-1's database; four single-corner sessions with incremental global routes and a detailed route of the changed nets only; 8 threads,,,,,,,,,stopped at a fifth of the first detailed-route pass with 350330 violations (721 nets without wires after 6 slew cells and resizes and 397 hold buffers)
 eco2-top-2,aarhus_eq,eco2 (trial),as eco2-top-1 with a full global route before the detailed route of the changed nets; 8 threads,,,,,,,,,stopped at a fifth of the first pass with 350465 violations; the detailed router does not route only the changed nets of this top among its other wires
 reroute-part-1,subcarrier_eq,finish,route-6's eco.odb; finish.tcl with reroute.tcl on the two nets that flow/reroute/subcarrier_eq.txt lists; 6 threads beside eco2-top-1 and eco2-top-2; 56 min,,,,,,,,0,detailed route of the two nets among the others' wires ended with 0 violations (15 after the first pass); views rebuilt: LEF unchanged; Liberty within 2.0 ps of route-6's (scan_out[1] at SS; pbus_addr[3] at FF)
+routing-part-1,subcarrier_eq,sign-off (routing only),reroute-part-1's final database; signoff run --only routing -j 4; 10 min,,,,,,,,0,routing passes 6 of 6 items (the seventh failed only on the stale pending row); no marker; wire 408340 um
+signoff-part-6,subcarrier_eq,sign-off,reroute-part-1's final database and views (release build folder of make-signoff-3 at 7a61bac); signoff run -j 4 --record beside the top's route and a CI rehearsal; 52 min,67606,4865,8711.1,11.1,,15.1,,0,SIGNOFF PASS: 28 passed; setup +11.1 ps at SS and hold +15.1 ps at FF in both modes; TT setup +142.3 ps and hold +28.0 ps; drop 0.306% VDD and 0.359% VSS; power 48.31 mW (6.07 mW macros; estimate); clock latency 262.9 ps at SS; skew 32.0 ps; port skew 16.3 ps; clock slew 17.0 ps; wire 408344 um; 713054 vias; util 57.95%; gatesim 24 of 24 including bist_fault on the final netlist; figures recorded in runs/signoff.csv
