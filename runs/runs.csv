@@ -166,3 +166,10 @@ eco2-top-2,aarhus_eq,eco2 (trial),as eco2-top-1 with a full global route before 
 reroute-part-1,subcarrier_eq,finish,route-6's eco.odb; finish.tcl with reroute.tcl on the two nets that flow/reroute/subcarrier_eq.txt lists; 6 threads beside eco2-top-1 and eco2-top-2; 56 min,,,,,,,,0,detailed route of the two nets among the others' wires ended with 0 violations (15 after the first pass); views rebuilt: LEF unchanged; Liberty within 2.0 ps of route-6's (scan_out[1] at SS; pbus_addr[3] at FF)
 routing-part-1,subcarrier_eq,sign-off (routing only),reroute-part-1's final database; signoff run --only routing -j 4; 10 min,,,,,,,,0,routing passes 6 of 6 items (the seventh failed only on the stale pending row); no marker; wire 408340 um
 signoff-part-6,subcarrier_eq,sign-off,reroute-part-1's final database and views (release build folder of make-signoff-3 at 7a61bac); signoff run -j 4 --record beside the top's route and a CI rehearsal; 52 min,67606,4865,8711.1,11.1,,15.1,,0,SIGNOFF PASS: 28 passed; setup +11.1 ps at SS and hold +15.1 ps at FF in both modes; TT setup +142.3 ps and hold +28.0 ps; drop 0.306% VDD and 0.359% VSS; power 48.31 mW (6.07 mW macros; estimate); clock latency 262.9 ps at SS; skew 32.0 ps; port skew 16.3 ps; clock slew 17.0 ps; wire 408344 um; 713054 vias; util 57.95%; gatesim 24 of 24 including bist_fault on the final netlist; figures recorded in runs/signoff.csv
+eco2-top-3,aarhus_eq,eco2,eco-top-1's database (release build folder at 659001d); four single-corner sessions (func SS with slew; shift SS; shift FF; func FF) with 25 ps of hold margin and a new route of the level; 8 threads beside the partition's finish and sign-off; 1 h 13 min,,,,94.6,,20.8,,0,func SS before setup 18.0 ps and hold 26.3 ps: 4 slew buffers and 2 resized cells; shift SS before hold -27.6 ps: 108 hold buffers on 53 endpoints; shift FF before hold -20.3 ps: 1439 hold buffers on 1055 endpoints; func FF before setup 99.4 ps and hold 3.8 ps: 109 hold buffers on 100 endpoints; new route to 0 violations; after it setup 94.6 ps and hold 20.8 ps at FF in func
+final-top-1,aarhus_eq,gds,eco2-top-3 with reroute-part-1's GDS; the finish and GDS commands of make's recipe run by hand (make would rebuild the top from its clock tree stage: the partition's views changed by up to 2.0 ps after its reroute); 10 threads; 7 min,,,,,,,,,slew_swap: 1 driver to SLVT; final.odb final.v final.spef final.gds written
+signoff-top-5,aarhus_eq,sign-off (slack electrical clocks equiv rtl),final-top-1; signoff run --only -j 6; 9 min,,,,-35.0,,15.5,,,equiv rtl clocks and electrical pass (the electrical row stale); slack: only setup func SS fails, -35.0 ps on 4 scan_in paths into u_sc3 (94 ps in all); every hold passes (worst +15.5 ps shift FF; +20.9 ps func SS; +20.9 ps func FF); port skew 30.9 ps SS 22.1 ps TT 17.9 ps FF; clock slew 48.8 ps TT; worst slew 302.8 ps
+flat-sta-4,both,flat timing,final netlists and SPEFs of reroute-part-1 (four times) and final-top-1; make -f checks/targets.mk flat-sta; 20 min,,,,-60.3,-358.6,3.7,,,FAIL on func SS setup: -60.3 ps on scan paths (scan_in into u_sc3 and lockup latches of u_sc2 into u_sc2) in func; func FF pass (setup 108.8 hold 7.3); shift SS pass (setup 1349.2 hold 3.7); shift FF pass (setup 2610.8 hold 7.3); 0 unannotated nets
+bist-final-2,aarhus_eq,gate BIST simulation,final netlists of final-top-1 with reroute-part-1's in u_sc0..u_sc3; Verilator 5.046; 18 min 23 s,,,,,,,,,PASS: bist and bist_fault (delay line of u_sc2 and tap bank P) on the final netlists
+whatif-top-1,aarhus_eq,timing what-if,final-top-1 with signoff-top-5's parasitics and SDC in OpenSTA; replace_cell of the first three hold buffers of each scan_in chain to SLVT; func SS and shift FF; 5 min,,,,,,,,,before: func SS setup -35.0 -21.2 -16.2 -21.9 ps on scan_in[0] [1] [3] [4] with 5 to 8 BUFx2 hold buffers a chain; shift FF hold +64.7 to +82.1 ps on the same pins; after the swaps: setup -2.0 ps on scan_in[0] and at least +11.1 ps elsewhere; shift FF hold +56.2 to +73.5 ps
+ci-9,subcarrier_eq,detail place,clean clone of 7a61bac with the lock folder beside it and an empty HOME; .ci/run as committed (8 threads) at low priority beside eco2-top-3 and signoff-part-6,,,,,,,,,7 passed and 0 failed in 44 min (flow step 15.3 min)
