@@ -312,7 +312,8 @@ the flow.
        of packed BUFx12f.
      - Latency of every port register at SS, TT and FF after the clock tree
        stage and after routing, signoff port skew at every corner
-     - open
+     - passes: port skew 30.9 ps at SS, 22.1 ps at TT and
+       17.9 ps at FF over all 444 port registers (``signoff-top-5``)
    * - C2
      - A tone register on its group chain feeds the next tone register on
        the hub tree 3 um away, and a sample register under ``u_sc2`` feeds
@@ -328,7 +329,9 @@ the flow.
        hold buffers by channel before routing.
      - signoff ``slack`` for hold in ``func`` and ``shift`` at SS and FF,
        hold buffer count per channel from the timing repair log
-     - open
+     - passes: hold met in ``func`` and ``shift`` at SS, TT and FF,
+       worst +15.5 ps (``signoff-top-5``); hold buffers not counted by channel
+       (4,091 at global route, 125 and 1,656 in the two repair stages)
    * - C3
      - About 80 AXI registers and the first stage of the AXI reset
        synchronizer are port registers behind the AXI clock gate. Grouping
@@ -372,7 +375,9 @@ the flow.
        the latches off the hub tree and count their load in the pin trim.
      - signoff ``slack`` in ``shift`` at SS and FF through every latch, chain
        shift simulation of the final netlist
-     - open
+     - passes: ``shift`` hold and setup met at SS and FF
+       (``signoff-top-5``), and all 8 chains shift through the four partitions
+       and four latches on the final netlists (``scan-shift-top-23``)
    * - C6
      - In the top's bands, a south-edge sample register on its group chain
        is followed by a ``tau`` register on the hub tree, a shift hold path
@@ -385,7 +390,10 @@ the flow.
        together, and by channel rather than by vertical band.
      - Count of hold buffers on scan paths, slew and capacitance of the
        longest scan net at SS, chain shift simulation
-     - open
+     - passes: all 8 chains shift on the final netlists
+       (``scan-shift-top-23``); no pin over the slew limit (worst 302.8 ps,
+       ``signoff-top-5``); the ``shift`` session at FF added 1,439 hold buffers
+       (``eco2-top-3``)
    * - C7
      - Chain c holds 4n + t flops, where n is the length of chain c in the
        partition and t the length of the top's band, and the latches add no
@@ -398,10 +406,10 @@ the flow.
      - Chain shift simulation with a flush pattern and a single one in
        zeros, the CI scan check, each seen to fail once on a netlist with a
        chain cut or two partitions swapped
-     - passes on the placed trials: 2,982 flops a chain
-       (``scan-shift-top-22``), and the floorplan check fails a cut chain,
-       two swapped partitions and a skipped latch
-       (``floorplan-check-top-case-1``)
+     - passes on the final netlists: 2,982 flops a chain (chain 7:
+       2,954), 257 to 285 bits compared after the flush (``scan-shift-top-23``),
+       and the floorplan check fails a cut chain, two swapped partitions and a
+       skipped latch (``floorplan-check-top-case-1``)
    * - C8
      - About 15 hub port registers form groups of one. The tree builder
        skips a net with fewer than two sinks (CTS-0041), so the last chain
@@ -450,9 +458,9 @@ the flow.
      - ``report_checks`` to and from one AXI register at FF in a
        single-corner and a two-corner session, compared at the gate output,
        then signoff ``slack`` in ``func`` at SS and FF
-     - stage in the flow: ``eco-top-1`` found and repaired AXI-clock hold
-       misses of up to -15.3 ps at SS in its single-corner session;
-       sign-off open
+     - passes for hold: the single-corner sessions of ``eco`` and
+       ``eco2`` repaired the AXI-clock hold misses, and sign-off meets hold in
+       ``func`` at SS and FF (``signoff-top-5``)
    * - C11
      - The output hold miss of -81.1 ps on the AXI read outputs in ``shift``
        (row S6) is not addressed. These registers sit behind the gate on a
@@ -462,7 +470,8 @@ the flow.
      - Show the miss closed in ``shift`` at FF, or keep it listed as
        pending with its figure.
      - signoff ``slack`` in ``shift`` at FF on ``s_axi_r*``
-     - open
+     - passes: output hold in ``shift`` at FF +34.1 ps on
+       ``s_axi_rdata[1]``, the worst AXI read output (``signoff-top-5``)
    * - C12
      - The pin target is 579 - 217 = 362 ps at SS. At FF it must be the FF
        mean less the partition's FF insertion delay, which the trim at SS
@@ -476,7 +485,9 @@ the flow.
        FF from its timing views.
      - Flat timing across the hierarchy at SS and FF for ``u_sc0`` and
        ``u_sc2``, pin latency of each partition per corner
-     - open
+     - partly: flat hold met at SS and FF in both modes; flat
+       setup in ``func`` at SS misses by 60.3 ps on scan paths into ``u_sc3`` and
+       ``u_sc2`` (``flat-sta-4``)
    * - C13
      - The tap banks' view is one typical view (0.7 V, 25 C) with 218 ps
        clock to output and 50 ps setup and hold on every input at every
@@ -488,7 +499,8 @@ the flow.
        on bank inputs.
      - signoff ``slack`` for hold at FF on the bank inputs, marked as
        estimates
-     - open
+     - passes as an estimate: hold met at FF everywhere, the tap
+       bank inputs included, on their typical-only view (``signoff-top-5``)
    * - C14
      - About 300 BUFx12f at 7 to 11 uW each at TT and 1.0625 GHz
        (estimate) add 2.1 to 3.4 mW, about as much as one or two tap banks.
@@ -526,4 +538,5 @@ the flow.
        corner in the integration notes.
      - Clock-pin slew at TT on the routed database, integration notes with
        the latency of the routed run
-     - open
+     - passes: clock-pin slew 48.8 ps at TT (``signoff-top-5``);
+       integration notes give the routed latency per corner

@@ -5,7 +5,9 @@ The top's previous sign-off (``signoff-top-2`` on ``route-top-19``, clean
 clone at af22eb9) was open on five items. This record takes them by class,
 each with the cause, the fix and the figures before and after. The release
 run ``make-signoff-3`` (``make signoff`` in a clean clone at a88bdb9, 10
-threads) builds both levels with every fix below.
+threads) builds both levels with every fix below; it was stopped by the end
+of a session during the top's repair stage and resumed in the same build
+folder, where make redid only the stages whose inputs had changed.
 
 Logic: equivalence and RTL comparison
 -------------------------------------
@@ -39,10 +41,12 @@ goal.
      - After
    * - ``equiv``
      - 32 partition ``scan_in`` pins differ
-     - 6 of 6 pass on the placed trial (``try-equiv-1``)
+     - 6 of 6 pass on the placed trial (``try-equiv-1``) and on the release
+       layout (``signoff-top-4``, ``signoff-top-5``)
    * - ``rtl``
      - 83 next states, ``s_axi_awready`` and 234 partition inputs differ
-     - 6 of 6 pass on the placed trial (``try-equiv-1``)
+     - 6 of 6 pass on the placed trial (``try-equiv-1``) and on the release
+       layout (``signoff-top-4``, ``signoff-top-5``)
    * - Scan shift through all 8 chains
      - pass (``gates-top-1``)
      - pass on the placed netlist (``scan-shift-top-22``), 2,982 flops a
@@ -78,6 +82,13 @@ every chain and the hub's tree are trimmed to one target latency.
    * - Partition pins
      - 342 to 399 ps against 333 ps (``route-top-19``)
      - within 6.5 ps of the target less 206.8 ps
+   * - Port skew at sign-off, ``core_clk``
+     - 137 ps at SS (``signoff-top-2``)
+     - 30.9 ps at SS, 22.1 ps at TT, 17.9 ps at FF against 47 ps; mean
+       514.8 ps at SS and 315.9 ps at FF (``signoff-top-5``)
+   * - Clock-pin slew at TT
+     - 98.9 ps (``signoff-top-2``)
+     - 48.8 ps against 60 ps (``signoff-top-5``)
 
 Slack
 -----
@@ -120,6 +131,68 @@ database repairs hold at FF one corner a session on extracted wires.
      - -24.9 ps hold at sign-off (``signoff-top-2``)
      - +98.8 ps setup and -9.4 ps hold after the slow session's repair
        (``eco-top-1``, fast session)
+   * - Top sign-off after the first repair stage
+     - see above
+     - hold -15.0 ps at FF in ``func`` into ``u_sc3``, input hold in
+       ``shift`` -41.3 ps at SS, setup met (``signoff-top-4``)
+   * - Top sign-off after the second repair stage
+     - see above
+     - every hold met (worst +15.5 ps, ``shift`` at FF); setup -35.0 ps at
+       SS in ``func`` on 4 ``scan_in`` paths, all other setup met
+       (``signoff-top-5``)
+
+The first repair stage routes the whole top again after its hold repair,
+and that route moved what it had repaired: the fast session's +12.1 ps
+became -8.2 ps on 20 inputs of ``u_sc3``, which sign-off read as -15.0 ps
+(``signoff-top-4``). It also reads only the functional SDC, so the AXI
+inputs, which ``shift`` times from the scan clock's port mean to the
+registers behind the AXI clock gate, kept hold misses of up to -41.3 ps.
+The second repair stage ``eco2`` repairs hold in ``func`` and ``shift`` at
+SS and FF, one session each, with 25 ps of hold margin, and routes the top
+again (``eco2-top-3``). Routing only the changed nets among the others'
+wires would keep the repair as it was seen, but the detailed router met
+350,000 violations at a fifth of its first pass, with incremental and with
+full global routes (``eco2-top-1``, ``eco2-top-2``), so the whole top is
+routed again. After it, hold at FF in ``func`` read +20.8 ps on the flow's
+extraction, and sign-off passes every hold (``signoff-top-5``).
+
+One item stays open. The ``shift`` session at FF added 1,439 hold buffers
+on 1,055 endpoints, and on the ``scan_in`` paths into ``u_sc3`` it left
+chains of five to eight ``BUFx2`` that take 35 ps more than the 470 ps
+input budget of ``func`` allows at SS (4 endpoints, 94 ps in all). The
+stage has no setup check in ``func`` after the ``shift`` session. These
+paths end on scan inputs, which ``scan_en`` = 0 deselects in operation,
+but sign-off times them. The same chains hold +64.7 to +82.1 ps of hold
+slack in ``shift`` at FF, so the window is wide: in an OpenSTA what-if on
+the final parasitics (``whatif-top-1``), SLVT swaps of the first three
+buffers of each chain leave setup at -2.0 ps on ``scan_in[0]`` and at
+least +11.1 ps elsewhere, with ``shift`` hold at FF still +56.2 ps or
+more. Flat timing (``flat-sta-4``) misses by up to 60.3 ps at SS in
+``func`` on the same ``scan_in`` paths and on the paths from the lockup
+latches of ``u_sc2`` into ``u_sc2``. The next step is a setup check in
+``func`` at SS at the end of ``eco2``, with threshold swaps of hold
+buffers on failing scan paths checked against ``shift`` hold at FF.
+
+.. list-table:: Attempts on the top's slack
+   :header-rows: 1
+
+   * - Run
+     - What was done
+     - Result at sign-off
+   * - ``eco-top-1``
+     - Repair at SS then FF on the routed top, functional SDC only, and a
+       new route of the top
+     - hold -15.0 ps at FF in ``func``, -41.3 ps in ``shift`` at SS
+       (``signoff-top-4``)
+   * - ``eco2-top-1``, ``eco2-top-2``
+     - Repair in both modes at both corners and a detailed route of only
+       the changed nets
+     - stopped at 350,000 router violations
+   * - ``eco2-top-3``
+     - Repair in both modes at both corners with 25 ps of hold margin and
+       a new route of the top
+     - every hold met; setup -35.0 ps on 4 ``scan_in`` paths
+       (``signoff-top-5``)
 
 Electrical
 ----------
@@ -130,13 +203,24 @@ edge. The latches now stand in the RTL and are placed with the chain, and
 the repair stage repairs slew with 10 ps of margin on extracted wires
 before the finish stage, so the finish stage's SLVT swap is left for
 exceptions. The partition's finish stage swapped no driver in ``route-6``.
+After the first repair stage, 5 pins stood over the limit, up to 381 ps at
+the lockup latch input ``u_scan_lockup_sc0.q[3]`` (``signoff-top-4``), on
+nets that its new route lengthened after the slew repair; the flow's
+extraction gave the same 381.3 ps. The second stage's slow session buffered
+them again, and after its route no pin is over the limit (worst 302.8 ps,
+``signoff-top-5``). The top's finish stage swapped one driver to SLVT
+(``final-top-1``).
 
 Flat timing
 -----------
 
 ``flat-sta-3`` fails the previous layout as it should (func setup
--35.0 ps at SS, shift hold -101.1 ps). The check stands in
-``signoff/pending`` until it passes on the release run's netlists.
+-35.0 ps at SS, shift hold -101.1 ps). On the release netlists
+(``flat-sta-4``: the partition of ``reroute-part-1`` four times in the top
+of ``final-top-1``), hold passes in both modes at SS and FF (+3.7 and
++7.3 ps) and ``shift`` setup passes, but ``func`` setup at SS misses by
+60.3 ps on the scan paths named above. The check stays in
+``signoff/pending``.
 
 Repair on the routed database
 -----------------------------
@@ -219,27 +303,28 @@ closure. The partition's grid did not change.
    * - ``aarhus_eq`` VDD
      - 2.24% (``signoff-top-1``)
      - 1.35% (``signoff-top-2``)
-     - not run
+     - 1.354%, 9.48 mV (``signoff-top-6``)
    * - ``aarhus_eq`` VSS
      - 2.30% (``signoff-top-1``)
      - 1.49% (``signoff-top-2``)
-     - not run
+     - 1.492%, 10.4 mV (``signoff-top-6``)
 
-At 1.25 times virus power, the partition's release figures and the top's
-second-grid figures add up to 1.25 x (0.306 + 1.35) = 2.07% on VDD and
-1.25 x (0.359 + 1.49) = 2.31% on VSS, against 3% per rail. The maps are
-``subcarrier_eq_ir_*_after.png`` and ``aarhus_eq_ir_*.png`` (first grid)
-and ``aarhus_eq_ir_*_after.png`` (second grid, ``route-top-19``).
+At 1.25 times virus power, the release figures of both levels add up to
+1.25 x (0.306 + 1.354) = 2.08% on VDD and 1.25 x (0.359 + 1.492) = 2.31%
+on VSS, against 3% per rail. The maps are ``subcarrier_eq_ir_*_after.png``
+(``signoff-part-5``; the reroute of two nets left the drop unchanged in
+``signoff-part-6``), ``aarhus_eq_ir_*.png`` (first grid) and
+``aarhus_eq_ir_*_after.png`` (release layout, ``signoff-top-6``, worst at
+(345.3, 69.0) um, the supply terminal of ``u_sc2``, full scale 1.8%).
 
 What is open
 ------------
 
-The partition's one routing marker stands in ``signoff/pending``. The
-top's second detailed route after the repair stage, its finish stage, its
-release sign-off and the flat timing of the release netlists had not
-finished when this record was written, so the top's rows above give flow
-figures and placed trials, not sign-off figures, and the top's pending
-rows still carry the figures of ``signoff-top-2``. Once the release run
-ends, its top sign-off decides which of those rows go, and the IR "after"
-maps of the top come from it. The scan shift, four-state, final-netlist
-BIST and hand-off checks of the release netlists were not run either.
+The partition is signed off (``signoff-part-6``). At the top, one class
+stays open: setup at SS in ``func`` on four ``scan_in`` paths
+(``signoff-top-6``), and flat timing on those and on the lockup latch
+paths into ``u_sc2`` (``flat-sta-4``). Both rows stand in
+``signoff/pending``. The top was built on the partition's views from
+before ``reroute-part-1``, which changed them by up to 2.0 ps, so make
+rebuilds the top from its clock tree stage at this commit; that rebuild,
+and a clean ``make signoff`` in one run, have not been done.

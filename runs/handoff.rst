@@ -1,6 +1,27 @@
 Hand-off views
 ==============
 
+Release layout (``handoff-2``)
+------------------------------
+
+The views of the release layout (the partition of ``reroute-part-1``, the
+top of ``final-top-1``) were built in the release build folder with::
+
+    make -f flow/flow.mk handoff handoff-check THREADS=2 -o <final files>
+
+with ``-o`` on the ``final.odb``, ``final.def``, ``final.v``,
+``final.spef`` and ``final.gds`` of both levels. Without it make would have
+rebuilt the top from its clock tree stage, because the partition's views
+changed after the top was built (see the README). The run took 16 minutes
+on 2 threads. ``handoff-check`` passed with 18 files of 2 levels: both
+abstracts and all six timing views read in OpenROAD, both GDS files in
+KLayout, and both levels' netlists, SPEF and SDC in OpenSTA in both modes,
+with every instance timed and every loaded net annotated. The slacks
+printed there come from one session with all three corners loaded, where
+the generated ``axi_clk`` mixes the corners' latencies (hold -191.1 ps at
+FF on an AXI path); they are reported, not judged, and the sign-off of
+each corner alone meets hold (``signoff-top-6``).
+
 First run (``handoff-1``)
 -------------------------
 
