@@ -348,7 +348,10 @@ the flow.
        passes the same gate instances as in the synthesized netlist, signoff
        equivalence, ``test=registers`` and ``test=axi_reset`` on the final
        netlist
-     - open
+     - passes: equivalence proves all 4,370 registers' clocks and
+       edges equal to the synthesized netlist, and ``test=registers`` and
+       ``test=axi_reset`` pass on the final netlist from four starts
+       (``signoff-top-6``); the check after the clock tree stage was not written
    * - C4
      - ``core_rst_n`` reaches the first synchronizer stage, a one-register
        port group on its own chain, and the second stage hangs on the hub
@@ -360,7 +363,9 @@ the flow.
        first stage out of the port groups.
      - signoff ``crossings`` on the final netlist, ``test=core_reset`` and
        ``test=axi_reset``
-     - open
+     - passes: ``crossings`` finds every crossing listed with its
+       structure, and ``test=core_reset`` and ``test=axi_reset`` pass on the
+       final netlist (``signoff-top-6``)
    * - C5
      - The clock structure hangs the lockup latches on the hub tree, and the
        chain order clocks them from the source partition. On the hub tree a
@@ -513,7 +518,9 @@ the flow.
        IR maps.
      - signoff ``power`` and ``ir`` at the top with the chains in place,
        clock buffer count and power from the clock tree stage
-     - open
+     - passes: power 220.2 mW at the virus with the chains in place,
+       7.9 mW of it the top's clock; drop 1.354% on VDD and 1.492% on VSS, both
+       sets of maps kept (``signoff-top-6``); chain buffers not counted apart
    * - C15
      - Port registers are found as registers on paths from or to top
        ports. ``scan_en`` reaches every scan mux through buffers, so that

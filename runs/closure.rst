@@ -167,7 +167,10 @@ slack in ``shift`` at FF, so the window is wide: in an OpenSTA what-if on
 the final parasitics (``whatif-top-1``), SLVT swaps of the first three
 buffers of each chain leave setup at -2.0 ps on ``scan_in[0]`` and at
 least +11.1 ps elsewhere, with ``shift`` hold at FF still +56.2 ps or
-more. Flat timing (``flat-sta-4``) misses by up to 60.3 ps at SS in
+more; with four swaps a chain (at most 32 cells) the whole top meets
+setup at SS in ``func`` (worst +7.0 ps) and hold keeps its worst paths
+(+15.5 ps in ``shift`` at FF, ``whatif-top-2``). Flat timing
+(``flat-sta-4``) misses by up to 60.3 ps at SS in
 ``func`` on the same ``scan_in`` paths and on the paths from the lockup
 latches of ``u_sc2`` into ``u_sc2``. The next step is a setup check in
 ``func`` at SS at the end of ``eco2``, with threshold swaps of hold
@@ -310,8 +313,8 @@ closure. The partition's grid did not change.
      - 1.492%, 10.4 mV (``signoff-top-6``)
 
 At 1.25 times virus power, the release figures of both levels add up to
-1.25 x (0.306 + 1.354) = 2.08% on VDD and 1.25 x (0.359 + 1.492) = 2.31%
-on VSS, against 3% per rail. The maps are ``subcarrier_eq_ir_*_after.png``
+1.25 x (0.306 + 1.35) = 2.07% on VDD and 1.25 x (0.359 + 1.49) = 2.31% on
+VSS, against 3% per rail (``targets-3``). The maps are ``subcarrier_eq_ir_*_after.png``
 (``signoff-part-5``; the reroute of two nets left the drop unchanged in
 ``signoff-part-6``), ``aarhus_eq_ir_*.png`` (first grid) and
 ``aarhus_eq_ir_*_after.png`` (release layout, ``signoff-top-6``, worst at

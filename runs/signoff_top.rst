@@ -1,6 +1,94 @@
 Top sign-off
 ============
 
+Release layout (``signoff-top-6``, ``final-top-1``)
+---------------------------------------------------
+
+``signoff run signoff/aarhus_eq.toml -j 8 --record`` in the release build
+folder, on the top of ``final-top-1`` (``route-top-27`` after the repair
+stages ``eco-top-1`` and ``eco2-top-3``) with the partition of
+``reroute-part-1`` inside: SIGNOFF OPEN, 28 checks pass and ``slack`` is
+open, in 1 h 15 min (DRC 4,296 s of it). The figures went to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Output setup and hold
+   * - ``func``
+     - SS
+     - -35.0 ps (4 ``scan_in`` paths into ``u_sc3``)
+     - +20.9 ps
+     - +15.8 ps, +85.3 ps
+   * - ``func``
+     - TT
+     - +106.9 ps
+     - +24.1 ps
+     - +61.5 ps, +56.5 ps
+   * - ``func``
+     - FF
+     - +138.8 ps
+     - +20.9 ps
+     - +85.8 ps, +36.8 ps
+   * - ``shift``
+     - SS
+     - +1,480 ps
+     - +20.9 ps
+     - +5,545 ps, +82.0 ps
+   * - ``shift``
+     - TT
+     - +2,252 ps
+     - +24.1 ps
+     - +5,589 ps, +51.3 ps
+   * - ``shift``
+     - FF
+     - +2,713 ps
+     - +15.5 ps
+     - +5,615 ps, +34.1 ps
+
+The setup miss, from ``timing/func/SS/setup.rpt``::
+
+    0.4700    1.0210 v input external delay
+    0.0020    1.0229 v scan_in[0] (in)
+    0.0280    1.0510 v hold7413/Y (BUFx2_ASAP7_75t_R)
+    ...       (six more BUFx2 and the input buffer, 28 to 37 ps each)
+    0.0007    1.2611 v u_sc3/scan_in[0] (subcarrier_eq)
+              1.2262   data required time
+             -0.0350   slack (VIOLATED)
+
+The worst hold, from ``timing/shift/FF/hold.rpt``: ``core_rst_n`` to the
+first stage of the core reset synchronizer, +15.5 ps.
+
+.. list-table:: Other figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - DRC, LVS, routing, grid, placement, crossings, equivalence, RTL
+       comparison, gate simulation (24 of 24, ``bist_fault`` included)
+     - pass
+   * - Cells placed, utilization, top cell area
+     - 41,231, 61.9%, 5,366.8 um2
+   * - Wire, vias
+     - 269,861 um, 365,517
+   * - Port skew, clock slew at TT
+     - 30.9 ps at SS (mean 514.8 ps), 48.8 ps
+   * - Worst slew
+     - 302.8 ps against 320 ps
+   * - Power at the virus
+     - 220.2 mW, of which 197.2 mW are the partitions' own runs and the
+       tap banks' 2 mW estimates, and 7.9 mW the top's clock
+   * - Static drop at virus power
+     - VDD 1.354% (9.48 mV), VSS 1.492% (10.4 mV) against 1.8%, worst at
+       ``u_sc2``'s supply terminal
+   * - Die area
+     - 117,745 um2 against the 121,000 um2 goal
+
+
 Clean run (``signoff-top-2``, ``route-top-19``)
 -----------------------------------------------
 
