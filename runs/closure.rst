@@ -5,9 +5,9 @@ The top's previous sign-off (``signoff-top-2`` on ``route-top-19``, clean
 clone at af22eb9) was open on five items. This record takes them by class,
 each with the cause, the fix and the figures before and after. The release
 run ``make-signoff-3`` (``make signoff`` in a clean clone at a88bdb9, 10
-threads) builds both levels with every fix below; it was stopped by the end
-of a session during the top's repair stage and resumed in the same build
-folder, where make redid only the stages whose inputs had changed.
+threads) builds both levels with every fix below; it was stopped during the top's repair stage
+and resumed in the same build folder, where make redid only the stages
+whose inputs had changed.
 
 Logic: equivalence and RTL comparison
 -------------------------------------
