@@ -77,9 +77,11 @@ lets you try the top's placement and tree before the partition is routed.
      - Slew and hold repair in ``func`` and ``shift`` at SS and FF, one
        session each, and a new route of the level
    * - finish
-     - ``finish.tcl``, ``reroute.tcl``
+     - ``slew_swap.tcl``, ``setup_swap.tcl`` (top), ``finish.tcl``,
+       ``reroute.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - Listed nets routed again, fill, final netlist and extraction
+     - Threshold swaps for slew and, at the top, for flat setup; listed
+       nets routed again, fill, final netlist and extraction
    * - gds
      - KLayout (``def2stream.py`` of the installed flow)
      - ``final.gds``
@@ -363,6 +365,18 @@ the 7 to 14 ps by which sign-off read hold worse than the first stage's
 sessions. The partition has
 no such stage: its sign-off passes ``shift``.
 
+Ahead of its repair, the first session buffers each net whose slew at a
+partition input exceeds 100 ps at SS (``ECO_PIN_SLEW``), with a BUFx6f
+beside the net's driver. The partition was closed behind a BUFx2 at every
+input, and its timing view does not show how a slow edge at a pin slows
+its first cell: the lockup latches' nets into ``u_sc2`` reached its
+``scan_in`` pins at 180 to 300 ps, its first hold buffers then took 120 to
+140 ps, and flat timing read setup 60 ps worse than the top's own timing
+(``flat-sta-4``). On the eco database of ``route-top-27`` the session
+buffered 59 nets: 19 ``scan_in`` nets with 17 to 185 ps of setup slack in
+the top's timing, and 40 sample, command and test nets with over 500 ps.
+The list goes to ``reports/eco2_ss_func_pin_edges.rpt``.
+
 ``finish.tcl`` first routes again the nets that ``flow/reroute/LEVEL.txt``
 lists, each with its reason: wires that break a rule which the detailed
 router's last pass did not report, as sign-off's routing check found.
@@ -384,7 +398,26 @@ routed database, lists the drivers of nets within 20 ps of the kit's 320 ps
 slew limit and ``finish.tcl`` gives them their SLVT flavour, which has the
 same outline and pins, so the routing stands (one inverter in the
 partition's ``route-5``, 91 drivers at the top in ``route-top-19``, two of
-them tree buffers). ``finish.tcl`` fills the empty sites with decap and
+them tree buffers).
+
+At the top, ``setup_swap.tcl`` then times the chip flat, with the
+partition's final netlist and parasitics under each copy, as the flat
+timing check does. At SS in ``func`` it gives each path with less than
+10 ps of setup slack the SLVT flavour of its slowest top cell, one cell a
+path and round, until every such path is met or has no top cell left. At
+FF in ``shift`` and then in ``func`` it takes back each swap whose cell
+lies on a path with less than 10 ps of hold. These are the scan paths that
+the second repair stage padded for hold in ``shift``: ``eco2`` has no
+setup check in ``func`` after its ``shift`` sessions, and the top's own
+timing does not see the partitions' first cells (``signoff-top-6``:
+-35.0 ps on four ``scan_in`` paths; ``flat-sta-4``: -60.3 ps). On the
+release layout of ``signoff-top-6`` the script swapped 28 cells (hold
+buffers, input buffers and two lockup latches), no swap was taken back,
+and flat setup rose from -60.3 to -24.2 ps, the rest being the latch paths
+that the pin buffers above now serve. ``finish.tcl`` applies the swaps
+with the slew swaps, from ``slew_swap.txt``.
+
+``finish.tcl`` fills the empty sites with decap and
 filler cells, joins them to the supplies, and writes ``final.odb``,
 ``final.def`` and the netlist without physical cells (``final.v``) before
 extraction. It then extracts the parasitics with the kit's rules into

@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
+STA ?= sta
 YOSYS ?= yosys
 THREADS ?= 8
 MAIN_TAPS ?= 2
@@ -305,7 +306,7 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 # new route of the level. Sign-off read hold 7 to 14 ps worse than the flow's sessions
 # (signoff-top-4 against eco-top-1), and the new route moves slack too, hence 25 ps of hold margin.
 eco2-$(TOP): $(TOP_DIR)/eco2.odb
-ECO2_MARGINS := ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=25
+ECO2_MARGINS := ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=25 ECO_PIN_SLEW=100
 eco2_run = $(ECO2_MARGINS) SDC_SHIFT=flow/constraints/$(LEVEL).shift.sdc $(openroad_run) $(SCRIPTS)/eco2.tcl
 
 $(TOP_DIR)/eco2.stamp: $(TOP_DIR)/eco.odb FORCE
@@ -331,14 +332,38 @@ $(PART_DIR)/finish.stamp: $(PART_DIR)/eco.odb FORCE
 	@$(STAMP) $@ --setting "$(MACRO_LIBS)" $(@D)/eco.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl \
 	  flow/reroute/$(LEVEL).txt flow/constraints/$(LEVEL).func.sdc
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco2.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS)" $(@D)/eco2.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl \
-	  flow/constraints/$(LEVEL).func.sdc
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco2.odb $(PART_DIR)/final.v $(PART_DIR)/final.spef FORCE
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(SWAP_MARGINS)" $(@D)/eco2.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl \
+	  $(SCRIPTS)/reroute.tcl flow/constraints/$(LEVEL).func.sdc flow/constraints/$(LEVEL).shift.sdc $(SCRIPTS)/flat_netlist.tcl \
+	  $(SCRIPTS)/flat_read.tcl $(SCRIPTS)/setup_swap.tcl $(PART_DIR)/final.v $(PART_DIR)/final.spef
 
-$(BUILD)/%/final.odb: $(BUILD)/%/finish.stamp
+$(PART_DIR)/final.odb: $(PART_DIR)/finish.stamp
 	@echo "finish: $(LEVEL)"
 	$(openroad_run) $(SCRIPTS)/slew_swap.tcl > $(@D)/slew_swap.log 2>&1 || (tail -20 $(@D)/slew_swap.log; exit 1)
 	@tail -1 $(@D)/slew_swap.log
+	$(openroad_run) $(SCRIPTS)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
+
+# The top's setup swaps are chosen on the flat chip, with the partition's final netlist and
+# parasitics under each copy, at SS in func, and checked for hold at FF in both modes. finish.tcl
+# applies them from slew_swap.txt with the slew swaps.
+SWAP_MARGINS := SWAP_SETUP_MARGIN=10 SWAP_HOLD_MARGIN=10
+swap_run = $(SWAP_MARGINS) PART_NETLIST=$(PART_DIR)/final.v PART_SPEF=$(PART_DIR)/final.spef \
+  TOP_NETLIST=$(@D)/setup_swap.v TOP_SPEF=$(@D)/slew_swap.spef SLEW_SWAPS=$(@D)/slew_swap.txt \
+  MACRO_LIBS="$(REGFILE_LIB) $(RAM_LIB)" $(STA) -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/setup_swap.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
+	@echo "finish: $(LEVEL)"
+	$(openroad_run) $(SCRIPTS)/slew_swap.tcl > $(@D)/slew_swap.log 2>&1 || (tail -20 $(@D)/slew_swap.log; exit 1)
+	@tail -1 $(@D)/slew_swap.log
+	$(openroad_run) $(SCRIPTS)/flat_netlist.tcl > $(@D)/flat_netlist.log 2>&1 || (tail -20 $(@D)/flat_netlist.log; exit 1)
+	SWAP_STEP=setup MODE=func CORNER=ss OUT_DIR=$(@D)/setup_swap_ss SWAP_OUT=$(@D)/setup_swap_ss.txt $(swap_run) > $(@D)/setup_swap_ss.log 2>&1 \
+	  || (grep -v ^Warning $(@D)/setup_swap_ss.log | tail -20; exit 1)
+	SWAP_STEP=hold MODE=shift CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_shift SWAP_IN=$(@D)/setup_swap_ss.txt SWAP_OUT=$(@D)/setup_swap_ff_shift.txt $(swap_run) \
+	  > $(@D)/setup_swap_ff_shift.log 2>&1 || (grep -v ^Warning $(@D)/setup_swap_ff_shift.log | tail -20; exit 1)
+	SWAP_STEP=hold MODE=func CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_func SWAP_IN=$(@D)/setup_swap_ff_shift.txt SWAP_OUT=$(@D)/setup_swap.txt $(swap_run) \
+	  > $(@D)/setup_swap_ff_func.log 2>&1 || (grep -v ^Warning $(@D)/setup_swap_ff_func.log | tail -20; exit 1)
+	@grep -h "^setup_swap: .* WNS" $(@D)/setup_swap_ss.log $(@D)/setup_swap_ff_shift.log $(@D)/setup_swap_ff_func.log
+	cat $(@D)/setup_swap.txt >> $(@D)/slew_swap.txt
 	$(openroad_run) $(SCRIPTS)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb
@@ -433,6 +458,20 @@ check-top-case: $(TOP_DIR)/place.odb
 	@grep "FAIL chain 3 runs .*, order u_sc3 latch u_sc1 latch u_sc0 latch u_sc2 latch flops where" $(BUILD)/tests/floorplan_top_bad.log
 	@grep "FAIL chain 5 runs .* through u_sc3, u_sc0, u_sc1, u_sc2, 3 latches and" $(BUILD)/tests/floorplan_top_bad.log
 	@echo "check-top-case: floorplan_check failed the bad database as it should"
+
+# Floorplan check of the routed top: the quarter kept out of cells and wires, the channels and chains
+.PHONY: check-final-top check-final-top-case
+check-final-top: $(TOP_DIR)/final.odb
+	$(python_run) checks/floorplan_check.py $(TOP) $(TOP_DIR)/final.odb
+
+# Show that it fails on a routed database with one wire in the northeast quarter
+check-final-top-case: $(TOP_DIR)/final.odb
+	@mkdir -p $(BUILD)/tests
+	$(python_run) tests/cases/floorplan_final_bad.py $(TOP_DIR)/final.odb $(BUILD)/tests/floorplan_final_bad.odb
+	@if $(python_run) checks/floorplan_check.py $(TOP) $(BUILD)/tests/floorplan_final_bad.odb > $(BUILD)/tests/floorplan_final_bad.log 2>&1; then \
+	  echo "check-final-top-case: floorplan_check passed a bad database"; exit 1; fi
+	@grep "FAIL northeast quarter free of rows, cells and wires (1 found: \['quarter_probe'\])" $(BUILD)/tests/floorplan_final_bad.log
+	@echo "check-final-top-case: floorplan_check failed the bad database as it should"
 
 # Constraints of both modes on the placed partition
 check-sdc: $(PART_DIR)/place.odb

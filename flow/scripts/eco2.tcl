@@ -68,8 +68,58 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Sharp edges at the partitions' inputs
+# The partition was closed behind a BUFx2 at each input, and its timing view does not show how a
+# slow edge at a pin slows its first cell: the lockup latches' long nets into u_sc2 reached its pins
+# at 180 to 300 ps of slew, which made its first hold buffer 120 to 140 ps slow, and flat timing
+# read setup 60 ps worse than the top's own (flat-sta-4). Each net whose slew at a partition input
+# exceeds ECO_PIN_SLEW at SS gets a buffer beside its driver.
+proc buffer_partition_inputs {limit} {
+    global reports tag
+    set block [ord::get_db_block]
+    set nets {}
+    set lines {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "subcarrier_eq"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin is_clock]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} {
+                dict set nets [$net getName] $net
+                lappend lines [format "%-40s %-40s %6.1f ps slew %8.1f ps setup slack" [$net getName] \
+                    [get_full_name $pin] $slew [get_property $pin slack_max]]
+            }
+        }
+    }
+    set handle [open $reports/eco2_${tag}_pin_edges.rpt w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    set count 0
+    dict for {name net} $nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq "subcarrier_eq"} continue
+        lassign [$driver getAvgXY] ok x y
+        if {!$ok} continue
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -net [get_nets $name] -buffer_cell BUFx6f_ASAP7_75t_L \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name pin_edge_buf -net_name pin_edge_net
+        incr count
+    }
+    puts "eco2: [dict size $nets] nets over $limit ps at a partition input, $count buffered at their drivers"
+}
+
 # Repair slew at SS in func, and hold in every session
 if {$tag eq "ss_func"} {
+    buffer_partition_inputs $::env(ECO_PIN_SLEW)
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

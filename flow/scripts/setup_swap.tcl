@@ -1,0 +1,154 @@
+# Threshold-voltage swaps for setup on flat paths
+
+# The top's hold repair in shift pads the scan paths into the partitions, and the top's own timing,
+# which reads each partition as a timing view, misses how slowly a partition's first cell switches
+# behind a slow pin (flat timing read setup 25 to 90 ps worse there; runs signoff-top-6 and
+# flat-sta-4). SWAP_STEP=setup times the chip flat at SS in func and swaps top cells on each path
+# under SWAP_SETUP_MARGIN to SLVT, the slowest cell first, one a path and round. SWAP_STEP=hold
+# times it at FF in MODE and takes back each swap whose cell has a path under SWAP_HOLD_MARGIN of
+# hold. The SLVT flavour has the same outline and pins, so the routing stands, and finish.tcl
+# applies the list from slew_swap.txt.
+
+source [file join [file dirname [info script]] flat_read.tcl]
+if {!$with_spef || $unannotated > 0 || $ideal} {
+    error "setup_swap: the flat session needs every loaded net's parasitics and propagated clocks"
+}
+
+# One swap list: instance and master a line
+proc read_swaps {path} {
+    set swaps [dict create]
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 0} continue
+        if {[llength $fields] != 2} {
+            error "setup_swap: unparsed line in $path: $line"
+        }
+        dict set swaps {*}$fields
+    }
+    close $handle
+    return $swaps
+}
+
+proc top_cell {name} {
+    set cell [sta::find_instance $name]
+    if {$cell eq "NULL" || $cell eq ""} {
+        error "setup_swap: top cell $name not found"
+    }
+    return $cell
+}
+
+proc lib_cell {master} {
+    set cell [get_lib_cells -quiet */$master]
+    if {[llength $cell] == 0} {
+        error "setup_swap: no timing view for $master"
+    }
+    return [lindex $cell 0]
+}
+
+# Swaps that finish.tcl applies anyway
+set slew_swaps [read_swaps $::env(SLEW_SWAPS)]
+dict for {name master} $slew_swaps {
+    replace_cell [top_cell $name] [lib_cell $master]
+}
+puts "setup_swap: [dict size $slew_swaps] slew swaps applied"
+
+set setup_margin $::env(SWAP_SETUP_MARGIN)
+set hold_margin $::env(SWAP_HOLD_MARGIN)
+
+switch $::env(SWAP_STEP) {
+    setup {
+        if {$mode ne "func" || $corner ne "ss"} {
+            error "setup_swap: the setup step runs in func at ss"
+        }
+        set before [worst_slack -max]
+        set swaps [dict create]
+        for {set round 1} {$round <= 40} {incr round} {
+            set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
+                -endpoint_path_count 1]
+            if {[llength $paths] == 0} break
+            set picked 0
+            foreach path $paths {
+                # The top's cells on the data path with their delays
+                set best ""
+                set best_delay -1
+                set previous ""
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    set arrival [get_property $point arrival]
+                    set delay [expr {$previous eq "" ? 1e6 : $arrival - $previous}]
+                    set previous $arrival
+                    if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+                    set inst [get_cells -of_objects $pin]
+                    set name [get_full_name $inst]
+                    if {[string first / $name] >= 0 || [dict exists $swaps $name]} continue
+                    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> stem]} continue
+                    if {[llength [get_lib_cells -quiet */${stem}SL]] == 0} continue
+                    if {$delay > $best_delay} {
+                        set best $inst
+                        set best_delay $delay
+                        set best_master ${stem}SL
+                    }
+                }
+                if {$best eq ""} continue
+                set name [get_full_name $best]
+                dict set swaps $name $best_master
+                replace_cell $best [lib_cell $best_master]
+                incr picked
+            }
+            puts "setup_swap: round $round, [llength $paths] paths under $setup_margin ps, $picked swaps,\
+ worst [format %.1f [worst_slack -max]] ps"
+            if {$picked == 0} break
+        }
+        set after [worst_slack -max]
+        set left [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
+        puts [format "setup_swap: func ss setup WNS %.1f ps before, %.1f ps after %d swaps, %d endpoints still under %s ps" \
+            $before $after [dict size $swaps] [llength $left] $setup_margin]
+        report_checks -path_delay max -group_path_count 20 -format end > $out/setup_after.rpt
+    }
+    hold {
+        if {$corner ne "ff"} {
+            error "setup_swap: the hold step runs at ff"
+        }
+        set swaps [read_swaps $::env(SWAP_IN)]
+        set originals [dict create]
+        set before [worst_slack -min]
+        dict for {name master} $swaps {
+            set inst [top_cell $name]
+            dict set originals $name [get_property $inst ref_name]
+            replace_cell $inst [lib_cell $master]
+        }
+        set reverted 0
+        dict for {name master} $swaps {
+            set inst [top_cell $name]
+            set worst ""
+            foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+                foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+            }
+            if {$worst ne "" && $worst < $hold_margin} {
+                replace_cell $inst [lib_cell [dict get $originals $name]]
+                dict unset swaps $name
+                incr reverted
+                puts [format "setup_swap: %s back to %s, hold %.1f ps in %s at %s" $name [dict get $originals $name] \
+                    $worst $mode $corner]
+            }
+        }
+        puts [format "setup_swap: %s ff hold WNS %.1f ps before, %.1f ps with %d swaps, %d taken back" \
+            $mode $before [worst_slack -min] [dict size $swaps] $reverted]
+        report_checks -path_delay min -group_path_count 20 -format end > $out/hold_after.rpt
+    }
+    default {
+        error "setup_swap: SWAP_STEP is $::env(SWAP_STEP), not setup or hold"
+    }
+}
+
+set handle [open $::env(SWAP_OUT) w]
+dict for {name master} $swaps {
+    puts $handle "$name $master"
+}
+close $handle
