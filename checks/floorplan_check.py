@@ -149,10 +149,20 @@ if level == "aarhus_eq":
     for net in block.getNets():
         for swire in net.getSWires():
             intruders += [net.getName() for box in swire.getWires() if in_quarter(box_um(box))]
+        # dbWire.getBBox has no Python binding, so the routed shapes are walked one by one.
         wire = net.getWire()
         if wire is not None:
-            box = wire.getBBox()
-            if box and in_quarter(box_um(box)):
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            inside = False
+            while not inside and paths.getNextPath(path):
+                shape = odb.dbWirePathShape()
+                while paths.getNextShape(shape):
+                    if in_quarter(box_um(shape.shape.getBox())):
+                        inside = True
+                        break
+            if inside:
                 intruders.append(net.getName())
     check(not intruders, f"northeast quarter free of rows, cells and wires ({len(intruders)} found: {intruders[:3]})")
 

@@ -358,6 +358,12 @@ the bad ones were derived.
      - chain 1 stops after its second latch, chain 3 passes ``u_sc1``
        before ``u_sc0``, chain 5 has 3 latches
      - ``floorplan-check-top-case-1``
+   * - ``checks/floorplan_check.py``
+     - ``check-final-top-case`` of ``flow/flow.mk``
+     - the routed top with one 5 um M4 wire of a new net in the northeast
+       quarter (``tests/cases/floorplan_final_bad.py``)
+     - northeast quarter: 1 found, ``quarter_probe``
+     - ``floorplan-final-case-1``
    * - ``flow/scripts/sdc_check.tcl``
      - ``check-sdc-case`` of ``flow/flow.mk``
      - ``tests/cases/sdc_bad.sdc``
@@ -416,6 +422,11 @@ What is left out
   chains the partition's ``check`` covers.
 - The walk does not tell one lockup latch from another, so latches
   exchanged between chains or positions would pass.
+- On a routed database the quarter item stopped with a Python error
+  before ``floorplan-final-case-1``, since the wire's bounding box has no
+  Python binding: the item had only met placed databases, without wires.
+  It now walks every routed shape; ``check-final-top`` runs it on the
+  routed top.
 - ``check-top`` and ``check-top-case`` were run only on a top placed on the
   placed partition's abstract (``place-top-23``), not on a top built on the
   routed partition's views (runs ``floorplan-check-top-1`` and

@@ -66,6 +66,7 @@ step flow_partition make -f flow/flow.mk gds-subcarrier_eq views-subcarrier_eq T
 background signoff_partition signoff run signoff/subcarrier_eq.toml -j 4 --out build/signoff/subcarrier_eq
 background checks_partition make -f checks/checks.mk scan-shift-subcarrier_eq four-state-subcarrier_eq
 step flow_top make -f flow/flow.mk gds-aarhus_eq THREADS="$threads"
+step floorplan_final make -f flow/flow.mk check-final-top check-final-top-case THREADS=2
 collect signoff_partition checks_partition
 
 # The top's sign-off beside its scan shift, four-state and memory BIST runs on the final netlists
