@@ -446,7 +446,11 @@ the flow.
      - Displacement of each clock buffer by legalization after the clock
        tree stage, CI floorplan check for no cell, wire or via at
        x >= 208.75 um and y >= 140.6 um in the final DEF
-     - open
+     - partly: the floorplan check on the routed top finds no row, cell,
+       wire or via in the northeast quarter (``floorplan-final-1``; it fails
+       on one wire put there, ``floorplan-final-case-1``), and
+       ``make signoff`` runs it; clock buffer displacement by legalization
+       not measured
    * - C10
      - With SS and FF loaded together, the FF latency of ``axi_clk`` up to
        the gate was taken from SS, an error of up to the 215 ps between the
@@ -532,7 +536,12 @@ the flow.
        of port registers as the signoff port-skew report.
      - Comparison of the trimmed list with the signoff port-skew report,
        check seen to fail once on a list with one register added
-     - open
+     - open: the clock tree stage (``cts-top-28``) groups 1,774
+       registers into 24 port groups, while sign-off counts 444 port
+       registers on ``core_clk`` and 86 on ``axi_clk``
+       (``signoff-top-6``), so the flow trims more registers than
+       sign-off judges; port skew passes at every corner (30.9 ps at SS).
+       No comparison check written
    * - C16
      - BUFx12f chains 40 um apart reach about 30 ps of slew at TT
        (estimate), within the 60 ps limit. The long runs are the ``core_clk``
