@@ -3,15 +3,41 @@
 # The top's hold repair in shift pads the scan paths into the partitions, and the top's own timing,
 # which reads each partition as a timing view, misses how slowly a partition's first cell switches
 # behind a slow pin (flat timing read setup 25 to 90 ps worse there; runs signoff-top-6 and
-# flat-sta-4). SWAP_STEP=setup times the chip flat at SS in func and swaps top cells on each path
+# flat-sta-4). SWAP_STEP=setup times the chip at SS in func and swaps top cells on each path
 # under SWAP_SETUP_MARGIN to SLVT, the slowest cell first, one a path and round. SWAP_STEP=hold
 # times it at FF in MODE and takes back each swap whose cell has a path under SWAP_HOLD_MARGIN of
 # hold. The SLVT flavour has the same outline and pins, so the routing stands, and finish.tcl
 # applies the list from slew_swap.txt.
 
-source [file join [file dirname [info script]] flat_read.tcl]
-if {!$with_spef || $unannotated > 0 || $ideal} {
-    error "setup_swap: the flat session needs every loaded net's parasitics and propagated clocks"
+# Read the chip flat, or the top with the partition's views (SWAP_VIEW=top), which is how sign-off
+# times the top's ports: their budgets count from the mean of the top's own registers, and flat
+# timing takes the mean over the partitions' registers too (sym_data[90] read +29.6 ps flat and
+# -4.8 ps at sign-off in final-top-2).
+if {[info exists ::env(SWAP_VIEW)] && $::env(SWAP_VIEW) eq "top"} {
+    set mode $::env(MODE)
+    set corner $::env(CORNER)
+    set out $::env(OUT_DIR)
+    file mkdir $out
+    puts "setup_swap: top with the partition's views, $mode at $corner"
+    foreach lib [concat $::env(LIB_FILES) $::env(TOP_MACRO_LIBS)] {
+        read_liberty $lib
+    }
+    read_verilog $::env(TOP_NETLIST)
+    link_design aarhus_eq
+    read_spef $::env(TOP_SPEF)
+    set ::clock_tree_built 1
+    read_sdc flow/constraints/aarhus_eq.$mode.sdc
+    set_propagated_clock [all_clocks]
+    with_output_to_variable text { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+        error "setup_swap: unparsed parasitic annotation report"
+    }
+    puts "setup_swap: $count drivers without parasitics (unloaded ones included)"
+} else {
+    source [file join [file dirname [info script]] flat_read.tcl]
+    if {!$with_spef || $unannotated > 0 || $ideal} {
+        error "setup_swap: the flat session needs every loaded net's parasitics and propagated clocks"
+    }
 }
 
 # One swap list: instance and master a line
@@ -61,8 +87,15 @@ switch $::env(SWAP_STEP) {
         if {$mode ne "func" || $corner ne "ss"} {
             error "setup_swap: the setup step runs in func at ss"
         }
-        set before [worst_slack -max]
         set swaps [dict create]
+        if {[info exists ::env(SWAP_IN)] && $::env(SWAP_IN) ne ""} {
+            set swaps [read_swaps $::env(SWAP_IN)]
+            dict for {name master} $swaps {
+                replace_cell [top_cell $name] [lib_cell $master]
+            }
+        }
+        set before [worst_slack -max]
+        set taken [dict size $swaps]
         for {set round 1} {$round <= 40} {incr round} {
             set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 \
                 -endpoint_path_count 1]
@@ -78,6 +111,8 @@ switch $::env(SWAP_STEP) {
                     set arrival [get_property $point arrival]
                     set delay [expr {$previous eq "" ? 1e6 : $arrival - $previous}]
                     set previous $arrival
+                    # A port has no '/' in its name, and OpenSTA crashed on its properties.
+                    if {[string first / [get_full_name $pin]] < 0} continue
                     if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
                     set inst [get_cells -of_objects $pin]
                     set name [get_full_name $inst]
@@ -102,8 +137,8 @@ switch $::env(SWAP_STEP) {
         }
         set after [worst_slack -max]
         set left [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1]
-        puts [format "setup_swap: func ss setup WNS %.1f ps before, %.1f ps after %d swaps, %d endpoints still under %s ps" \
-            $before $after [dict size $swaps] [llength $left] $setup_margin]
+        puts [format "setup_swap: func ss setup WNS %.1f ps before, %.1f ps after %d swaps (%d new), %d endpoints still under %s ps" \
+            $before $after [dict size $swaps] [expr {[dict size $swaps] - $taken}] [llength $left] $setup_margin]
         report_checks -path_delay max -group_path_count 20 -format end > $out/setup_after.rpt
     }
     hold {
