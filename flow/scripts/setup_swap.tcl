@@ -50,7 +50,8 @@ proc read_swaps {path} {
         if {[llength $fields] != 2} {
             error "setup_swap: unparsed line in $path: $line"
         }
-        dict set swaps {*}$fields
+        # The database escapes brackets in names, OpenSTA does not.
+        dict set swaps [string map {"\\[" "[" "\\]" "]"} [lindex $fields 0]] [lindex $fields 1]
     }
     close $handle
     return $swaps
@@ -184,6 +185,6 @@ switch $::env(SWAP_STEP) {
 
 set handle [open $::env(SWAP_OUT) w]
 dict for {name master} $swaps {
-    puts $handle "$name $master"
+    puts $handle "[string map {"[" "\\[" "]" "\\]"} $name] $master"
 }
 close $handle
