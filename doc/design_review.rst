@@ -494,9 +494,12 @@ the flow.
        FF from its timing views.
      - Flat timing across the hierarchy at SS and FF for ``u_sc0`` and
        ``u_sc2``, pin latency of each partition per corner
-     - partly: flat hold met at SS and FF in both modes; flat
-       setup in ``func`` at SS misses by 60.3 ps on scan paths into ``u_sc3`` and
-       ``u_sc2`` (``flat-sta-4``)
+     - partly: on the rebuilt top, flat setup is met in both modes at SS
+       and FF (+11.0 ps in ``func`` at SS), and flat hold misses by 12.2 ps
+       at FF in both modes on inputs of ``u_sc3`` from ``u_channel3``
+       (``flat-sta-6``): the chain to ``u_sc3``'s clock pin ends on a
+       30 fF wire, and the partition's view, written behind an ideal clock
+       edge, does not show the 97 ps that its root buffer then takes
    * - C13
      - The tap banks' view is one typical view (0.7 V, 25 C) with 218 ps
        clock to output and 50 ps setup and hold on every input at every
@@ -524,7 +527,9 @@ the flow.
        clock buffer count and power from the clock tree stage
      - passes: power 220.2 mW at the virus with the chains in place,
        7.9 mW of it the top's clock; drop 1.354% on VDD and 1.492% on VSS, both
-       sets of maps kept (``signoff-top-6``); chain buffers not counted apart
+       sets of maps kept (``signoff-top-6``); ``final-top-3`` holds 313
+       chain buffers (29 chains and the hub's delay line) and 504 tree
+       buffers
    * - C15
      - Port registers are found as registers on paths from or to top
        ports. ``scan_en`` reaches every scan mux through buffers, so that

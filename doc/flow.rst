@@ -404,9 +404,14 @@ At the top, ``setup_swap.tcl`` then times the chip flat, with the
 partition's final netlist and parasitics under each copy, as the flat
 timing check does. At SS in ``func`` it gives each path with less than
 10 ps of setup slack the SLVT flavour of its slowest top cell, one cell a
-path and round, until every such path is met or has no top cell left. At
-FF in ``shift`` and then in ``func`` it takes back each swap whose cell
-lies on a path with less than 10 ps of hold. These are the scan paths that
+path and round, until every such path is met or has no top cell left. It
+then does the same on the top with the partition's views, which is how
+sign-off times the ports: their budgets count from the mean clock arrival
+of the top's registers, where flat timing takes the mean over the
+partitions' registers too (``sym_data[90]`` read +29.6 ps flat and -4.8 ps
+at sign-off, ``flat-port-1`` and ``signoff-top-7``). At FF in ``shift``
+and then in ``func`` it takes back each swap whose cell lies on a flat
+path with less than 10 ps of hold. These are the scan paths that
 the second repair stage padded for hold in ``shift``: ``eco2`` has no
 setup check in ``func`` after its ``shift`` sessions, and the top's own
 timing does not see the partitions' first cells (``signoff-top-6``:
@@ -414,8 +419,12 @@ timing does not see the partitions' first cells (``signoff-top-6``:
 release layout of ``signoff-top-6`` the script swapped 28 cells (hold
 buffers, input buffers and two lockup latches), no swap was taken back,
 and flat setup rose from -60.3 to -24.2 ps, the rest being the latch paths
-that the pin buffers above now serve. ``finish.tcl`` applies the swaps
-with the slew swaps, from ``slew_swap.txt``.
+that the pin buffers above now serve. On the rebuilt top
+(``final-top-3``) the flat step swapped one buffer (flat setup +8.3 to
++11.0 ps) and the view step the register that launches ``sym_data[90]``
+(-4.9 to +9.9 ps). ``finish.tcl`` applies the swaps with the slew swaps,
+from ``slew_swap.txt``, under the database's names, whose brackets are
+escaped.
 
 ``finish.tcl`` fills the empty sites with decap and
 filler cells, joins them to the supplies, and writes ``final.odb``,

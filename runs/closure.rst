@@ -172,9 +172,41 @@ setup at SS in ``func`` (worst +7.0 ps) and hold keeps its worst paths
 (+15.5 ps in ``shift`` at FF, ``whatif-top-2``). Flat timing
 (``flat-sta-4``) misses by up to 60.3 ps at SS in
 ``func`` on the same ``scan_in`` paths and on the paths from the lockup
-latches of ``u_sc2`` into ``u_sc2``. The next step is a setup check in
-``func`` at SS at the end of ``eco2``, with threshold swaps of hold
-buffers on failing scan paths checked against ``shift`` hold at FF.
+latches of ``u_sc2`` into ``u_sc2``.
+
+The flat paths showed two causes. On the ``scan_in`` chains it is the hold
+buffers. On the latch paths it is the edge at the partition's pin: the
+latches drove long nets into ``u_sc2`` at 180 to 300 ps of slew, and
+``u_sc2``'s first hold buffer then took 120 to 140 ps, which the
+partition's view, written behind an ideal edge, does not show to the top.
+The top was therefore built again from its clock tree stage on the
+rerouted partition's views (``cts-top-28`` to ``final-top-3``) with two
+changes. The first session of ``eco2`` buffers every net whose slew at a
+partition input exceeds 100 ps (61 nets in ``eco2-top-4``). The finish
+stage times the chip flat at SS in ``func`` and swaps the slowest top cell
+of each path under 10 ps to SLVT, then does the same on the top with the
+partition's views, which times the ports as sign-off does, and takes back
+any swap that leaves under 10 ps of hold flat at FF in either mode. On the
+rebuilt top, flat setup at SS in ``func`` read +8.3 ps before any swap and
++11.0 ps after one (``final-top-2``), against -60.3 ps before. Sign-off of
+that layout (``signoff-top-7``) then missed by 4.8 ps on the output
+``sym_data[90]``, whose port buffer drives 70.6 fF of wire to the west
+edge, while flat timing read +29.6 ps there (``flat-port-1``): the output
+budget counts from the mean clock arrival of the registers, and flat timing
+takes that mean over the partitions' registers too. The view-based swap step was added for
+it and swaps the launching register to SLVT (+9.9 ps, ``final-top-3``).
+
+The rebuilt layout has a new flat miss: hold at FF by up to 12.2 ps in
+both modes on 20 or more inputs of ``u_sc3`` from ``u_channel3``'s
+registers (``flat-sta-5``). ``u_sc3`` hangs at the end of a two-stage chain
+whose last buffer drives 30 fF of wire to its clock pin, and inside the
+partition the root buffer then takes 97 ps at FF, so its registers are
+clocked 107 ps after the launching registers. The partition's views are
+written with an ideal edge at the clock pin, so the top's own timing reads
++7.0 ps there (``signoff-top-7``). Swapping both chain buffers to SLVT
+(``whatif-flat-1``) takes the miss to -4.4 ps without any setup loss. The
+fix at the cause is a chain that ends with a buffer beside each partition's
+clock pin, a clock tree change that needs the top built again.
 
 .. list-table:: Attempts on the top's slack
    :header-rows: 1
@@ -196,6 +228,16 @@ buffers on failing scan paths checked against ``shift`` hold at FF.
        a new route of the top
      - every hold met; setup -35.0 ps on 4 ``scan_in`` paths
        (``signoff-top-5``)
+   * - ``cts-top-28`` to ``final-top-2``
+     - The top built again on the rerouted partition's views, with buffers
+       at slow partition inputs in ``eco2`` and flat setup swaps in the
+       finish stage
+     - setup -4.8 ps on ``sym_data[90]``, every hold met
+       (``signoff-top-7``, stopped after the slack check); flat setup met,
+       flat hold -12.2 ps into ``u_sc3`` (``flat-sta-5``)
+   * - ``final-top-3``
+     - The finish stage's swaps also on the top with the partition's views
+     - RESULT_TOP3
 
 Electrical
 ----------
