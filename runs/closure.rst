@@ -140,6 +140,11 @@ database repairs hold at FF one corner a session on extracted wires.
      - every hold met (worst +15.5 ps, ``shift`` at FF); setup -35.0 ps at
        SS in ``func`` on 4 ``scan_in`` paths, all other setup met
        (``signoff-top-5``)
+   * - Top sign-off of the rebuilt top with the finish stage's swaps
+     - see above
+     - SIGNOFF PASS: setup +10.0 ps at SS in ``func`` on ``sym_data[90]``,
+       hold +0.06 ps at FF in ``shift`` on ``scan_in[1]`` and +7.0 ps at
+       FF in ``func`` (``signoff-top-9``)
 
 The first repair stage routes the whole top again after its hold repair,
 and that route moved what it had repaired: the fast session's +12.1 ps
@@ -237,7 +242,9 @@ clock pin, a clock tree change that needs the top built again.
        flat hold -12.2 ps into ``u_sc3`` (``flat-sta-5``)
    * - ``final-top-3``
      - The finish stage's swaps also on the top with the partition's views
-     - RESULT_TOP3
+     - SIGNOFF PASS, 29 checks: setup +10.0 ps, hold +0.06 ps
+       (``signoff-top-9``); flat hold -12.2 ps into ``u_sc3``
+       (``flat-sta-6``)
 
 Electrical
 ----------
@@ -264,8 +271,12 @@ Flat timing
 (``flat-sta-4``: the partition of ``reroute-part-1`` four times in the top
 of ``final-top-1``), hold passes in both modes at SS and FF (+3.7 and
 +7.3 ps) and ``shift`` setup passes, but ``func`` setup at SS misses by
-60.3 ps on the scan paths named above. The check stays in
-``signoff/pending``.
+60.3 ps on the scan paths named above. On the rebuilt top
+(``flat-sta-6``, the partition of ``reroute-part-1`` four times in
+``final-top-3``) setup is met in both modes at SS and FF (+11.0 ps in
+``func`` at SS), and hold misses at FF by 12.2 ps (TNS -386.4 ps) in both
+modes on inputs of ``u_sc3``, for the cause given under *Slack*. The check
+stays in ``signoff/pending``.
 
 Repair on the routed database
 -----------------------------

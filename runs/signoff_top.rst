@@ -1,6 +1,66 @@
 Top sign-off
 ============
 
+Rebuilt layout (``signoff-top-9``, ``final-top-3``)
+---------------------------------------------------
+
+``signoff run signoff/aarhus_eq.toml -j 14 --record`` on the top of
+``final-top-3`` (``cts-top-28`` to ``eco2-top-4`` by make, then the finish
+stage with its setup swaps), with the partition of ``reroute-part-1``
+inside and the partition's own run (``signoff-part-6``, its 51 inputs
+unchanged) beside it: SIGNOFF PASS, 29 checks, in 42 min (DRC 2,468 s).
+The figures went to ``runs/signoff.csv``. The run before it on the same
+layout (``signoff-top-8``) failed only ``levels``, because its build folder
+held no run of the partition's own, and so took no partition power.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2468 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS aarhus_eq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +10.0 ps (``sym_data[90]``)
+     - +51.2 ps
+   * - ``func``
+     - TT
+     - +40.9 ps
+     - +33.4 ps
+   * - ``func``
+     - FF
+     - +56.6 ps
+     - +7.0 ps (``u_channel3`` into ``u_sc3``)
+   * - ``shift``
+     - SS
+     - +1,575.0 ps
+     - +51.0 ps
+   * - ``shift``
+     - TT
+     - +2,326.3 ps
+     - +32.2 ps
+   * - ``shift``
+     - FF
+     - +2,775.2 ps
+     - +0.06 ps (``scan_in[1]`` into ``u_sc3``)
+
+Port skew 29.2, 21.7 and 18.5 ps at SS, TT and FF (means 507.9, 380.5 and
+307.7 ps); clock slew 49.2 ps at TT; worst data slew 302.5 ps at SS; power
+220.2 mW at the virus, of which 197.2 mW are the partitions' own run and
+the tap banks' 2 mW estimates and 7.9 mW the top's clock; drop 1.354%
+(9.48 mV) on VDD and 1.492% (10.4 mV) on VSS at ``u_sc2``, as on the
+release layout below, so the "after" maps below stand for this layout too.
+
 Release layout (``signoff-top-6``, ``final-top-1``)
 ---------------------------------------------------
 
