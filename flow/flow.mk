@@ -343,11 +343,12 @@ $(PART_DIR)/final.odb: $(PART_DIR)/finish.stamp
 	@tail -1 $(@D)/slew_swap.log
 	$(openroad_run) $(SCRIPTS)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
-# The top's setup swaps are chosen on the flat chip, with the partition's final netlist and
-# parasitics under each copy, at SS in func, then on the top with the partition's views, which
-# judges the ports as sign-off does, and checked for hold on the flat chip at FF in both modes.
-# finish.tcl applies them from slew_swap.txt with the slew swaps.
-SWAP_MARGINS := SWAP_SETUP_MARGIN=10 SWAP_HOLD_MARGIN=10
+# The top's hold swaps are chosen on the flat chip, with the partition's final netlist and
+# parasitics under each copy, at FF in func and then in shift. Its setup swaps are chosen flat at
+# SS in func, then on the top with the partition's views, which judges the ports as sign-off does,
+# and checked for hold on the flat chip at FF in both modes. finish.tcl applies both lists from
+# slew_swap.txt with the slew swaps.
+SWAP_MARGINS := SWAP_SETUP_MARGIN=10 SWAP_HOLD_MARGIN=10 SWAP_FLAT_HOLD_MARGIN=5
 swap_run = $(SWAP_MARGINS) PART_NETLIST=$(PART_DIR)/final.v PART_SPEF=$(PART_DIR)/final.spef \
   TOP_NETLIST=$(@D)/setup_swap.v TOP_SPEF=$(@D)/slew_swap.spef SLEW_SWAPS=$(@D)/slew_swap.txt \
   MACRO_LIBS="$(REGFILE_LIB) $(RAM_LIB)" $(STA) -no_init -no_splash -threads $(THREADS) -exit $(SCRIPTS)/setup_swap.tcl
@@ -357,16 +358,21 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
 	$(openroad_run) $(SCRIPTS)/slew_swap.tcl > $(@D)/slew_swap.log 2>&1 || (tail -20 $(@D)/slew_swap.log; exit 1)
 	@tail -1 $(@D)/slew_swap.log
 	$(openroad_run) $(SCRIPTS)/flat_netlist.tcl > $(@D)/flat_netlist.log 2>&1 || (tail -20 $(@D)/flat_netlist.log; exit 1)
-	SWAP_STEP=setup MODE=func CORNER=ss OUT_DIR=$(@D)/setup_swap_ss SWAP_OUT=$(@D)/setup_swap_ss.txt $(swap_run) > $(@D)/setup_swap_ss.log 2>&1 \
+	SWAP_STEP=flathold MODE=func CORNER=ff OUT_DIR=$(@D)/hold_swap_func SWAP_OUT=$(@D)/hold_swap_func.txt $(swap_run) \
+	  > $(@D)/hold_swap_func.log 2>&1 || (grep -v ^Warning $(@D)/hold_swap_func.log | tail -20; exit 1)
+	SWAP_STEP=flathold MODE=shift CORNER=ff OUT_DIR=$(@D)/hold_swap_shift HOLD_SWAPS=$(@D)/hold_swap_func.txt SWAP_OUT=$(@D)/hold_swap.txt \
+	  $(swap_run) > $(@D)/hold_swap_shift.log 2>&1 || (grep -v ^Warning $(@D)/hold_swap_shift.log | tail -20; exit 1)
+	SWAP_STEP=setup MODE=func CORNER=ss OUT_DIR=$(@D)/setup_swap_ss HOLD_SWAPS=$(@D)/hold_swap.txt SWAP_OUT=$(@D)/setup_swap_ss.txt $(swap_run) > $(@D)/setup_swap_ss.log 2>&1 \
 	  || (grep -v ^Warning $(@D)/setup_swap_ss.log | tail -20; exit 1)
-	SWAP_STEP=setup SWAP_VIEW=top TOP_MACRO_LIBS="$(MACRO_LIBS)" MODE=func CORNER=ss OUT_DIR=$(@D)/setup_swap_top SWAP_IN=$(@D)/setup_swap_ss.txt \
+	SWAP_STEP=setup SWAP_VIEW=top TOP_MACRO_LIBS="$(MACRO_LIBS)" MODE=func CORNER=ss OUT_DIR=$(@D)/setup_swap_top HOLD_SWAPS=$(@D)/hold_swap.txt SWAP_IN=$(@D)/setup_swap_ss.txt \
 	  SWAP_OUT=$(@D)/setup_swap_top.txt $(swap_run) > $(@D)/setup_swap_top.log 2>&1 || (grep -v ^Warning $(@D)/setup_swap_top.log | tail -20; exit 1)
-	SWAP_STEP=hold MODE=shift CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_shift SWAP_IN=$(@D)/setup_swap_top.txt SWAP_OUT=$(@D)/setup_swap_ff_shift.txt $(swap_run) \
+	SWAP_STEP=hold MODE=shift CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_shift HOLD_SWAPS=$(@D)/hold_swap.txt SWAP_IN=$(@D)/setup_swap_top.txt SWAP_OUT=$(@D)/setup_swap_ff_shift.txt $(swap_run) \
 	  > $(@D)/setup_swap_ff_shift.log 2>&1 || (grep -v ^Warning $(@D)/setup_swap_ff_shift.log | tail -20; exit 1)
-	SWAP_STEP=hold MODE=func CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_func SWAP_IN=$(@D)/setup_swap_ff_shift.txt SWAP_OUT=$(@D)/setup_swap.txt $(swap_run) \
+	SWAP_STEP=hold MODE=func CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_func HOLD_SWAPS=$(@D)/hold_swap.txt SWAP_IN=$(@D)/setup_swap_ff_shift.txt SWAP_OUT=$(@D)/setup_swap.txt $(swap_run) \
 	  > $(@D)/setup_swap_ff_func.log 2>&1 || (grep -v ^Warning $(@D)/setup_swap_ff_func.log | tail -20; exit 1)
-	@grep -h "^setup_swap: .* WNS" $(@D)/setup_swap_ss.log $(@D)/setup_swap_top.log $(@D)/setup_swap_ff_shift.log $(@D)/setup_swap_ff_func.log
-	cat $(@D)/setup_swap.txt >> $(@D)/slew_swap.txt
+	@grep -h "^setup_swap: .* WNS" $(@D)/hold_swap_func.log $(@D)/hold_swap_shift.log $(@D)/setup_swap_ss.log $(@D)/setup_swap_top.log \
+	  $(@D)/setup_swap_ff_shift.log $(@D)/setup_swap_ff_func.log
+	cat $(@D)/setup_swap.txt $(@D)/hold_swap.txt >> $(@D)/slew_swap.txt
 	$(openroad_run) $(SCRIPTS)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb

@@ -1,4 +1,4 @@
-# Threshold-voltage swaps for setup on flat paths
+# Threshold-voltage swaps for setup and hold on flat paths
 
 # The top's hold repair in shift pads the scan paths into the partitions, and the top's own timing,
 # which reads each partition as a timing view, misses how slowly a partition's first cell switches
@@ -7,7 +7,8 @@
 # under SWAP_SETUP_MARGIN to SLVT, the slowest cell first, one a path and round. SWAP_STEP=hold
 # times it at FF in MODE and takes back each swap whose cell has a path under SWAP_HOLD_MARGIN of
 # hold. The SLVT flavour has the same outline and pins, so the routing stands, and finish.tcl
-# applies the list from slew_swap.txt.
+# applies the list from slew_swap.txt. SWAP_STEP=flathold chooses hold swaps on the flat chip at FF
+# (see there); the later steps keep them (HOLD_SWAPS).
 
 # Read the chip flat, or the top with the partition's views (SWAP_VIEW=top), which is how sign-off
 # times the top's ports: their budgets count from the mean of the top's own registers, and flat
@@ -73,12 +74,20 @@ proc lib_cell {master} {
     return [lindex $cell 0]
 }
 
-# Swaps that finish.tcl applies anyway
+# Swaps that finish.tcl applies anyway, and the hold step's swaps, which later steps keep
 set slew_swaps [read_swaps $::env(SLEW_SWAPS)]
 dict for {name master} $slew_swaps {
     replace_cell [top_cell $name] [lib_cell $master]
 }
 puts "setup_swap: [dict size $slew_swaps] slew swaps applied"
+set hold_swaps [dict create]
+if {[info exists ::env(HOLD_SWAPS)] && $::env(HOLD_SWAPS) ne ""} {
+    set hold_swaps [read_swaps $::env(HOLD_SWAPS)]
+    dict for {name master} $hold_swaps {
+        replace_cell [top_cell $name] [lib_cell $master]
+    }
+    puts "setup_swap: [dict size $hold_swaps] hold swaps applied"
+}
 
 set setup_margin $::env(SWAP_SETUP_MARGIN)
 set hold_margin $::env(SWAP_HOLD_MARGIN)
@@ -117,7 +126,7 @@ switch $::env(SWAP_STEP) {
                     if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
                     set inst [get_cells -of_objects $pin]
                     set name [get_full_name $inst]
-                    if {[string first / $name] >= 0 || [dict exists $swaps $name]} continue
+                    if {[string first / $name] >= 0 || [dict exists $swaps $name] || [dict exists $hold_swaps $name]} continue
                     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> stem]} continue
                     if {[llength [get_lib_cells -quiet */${stem}SL]] == 0} continue
                     if {$delay > $best_delay} {
@@ -178,8 +187,74 @@ switch $::env(SWAP_STEP) {
             $mode $before [worst_slack -min] [dict size $swaps] $reverted]
         report_checks -path_delay min -group_path_count 20 -format end > $out/hold_after.rpt
     }
+    flathold {
+        # A partition's clock pin hangs at the end of a top chain whose last wire the partition's view
+        # does not see: flat, u_sc3's root buffer switched 97 ps at FF behind 30 fF of wire, and hold
+        # into u_sc3 read -12.2 ps flat against +7.0 ps at the top (flat-sta-6). The step first takes
+        # the capturing partition's chain (u_scN_clkbuf_*, named so by cts_top.tcl) to SLVT, which
+        # sharpens that edge, then slows the top cells on each path left, launching register first,
+        # by one flavour (SLVT to LVT, LVT to RVT). Same outlines and pins, so the routing stands.
+        if {[info exists ::env(SWAP_VIEW)] || $corner ne "ff"} {
+            error "setup_swap: the flat hold step runs flat at ff"
+        }
+        set hold_margin $::env(SWAP_FLAT_HOLD_MARGIN)
+        set before [worst_slack -min]
+        set taken [dict size $hold_swaps]
+        set chains {}
+        for {set round 1} {$round <= 20} {incr round} {
+            set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 \
+                -endpoint_path_count 1]
+            if {[llength $paths] == 0} break
+            set picked 0
+            foreach path $paths {
+                # The capturing partition's chain first
+                set end [get_full_name [get_property $path endpoint]]
+                set copy [lindex [split $end /] 0]
+                if {[string first / $end] > 0 && [get_property [get_cells $copy] is_hierarchical]} {
+                    set chain [get_cells -quiet ${copy}_clkbuf_*]
+                    if {[llength $chain] == 0} {
+                        error "setup_swap: no top clock chain ${copy}_clkbuf_* for $copy"
+                    }
+                    if {[lsearch $chains $copy] < 0} {
+                        lappend chains $copy
+                        foreach inst $chain {
+                            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> stem]} continue
+                            dict set hold_swaps [get_full_name $inst] ${stem}SL
+                            replace_cell $inst [lib_cell ${stem}SL]
+                            incr picked
+                        }
+                        continue
+                    }
+                }
+                # Then the first top cell on the data path that can be slowed
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[string first / [get_full_name $pin]] < 0} continue
+                    if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+                    set inst [get_cells -of_objects $pin]
+                    set name [get_full_name $inst]
+                    if {[string first / $name] >= 0 || [dict exists $hold_swaps $name]} continue
+                    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $inst ref_name] -> stem flavour]} continue
+                    set slower [expr {$flavour eq "SL" ? "${stem}L" : "${stem}R"}]
+                    if {[llength [get_lib_cells -quiet */$slower]] == 0} continue
+                    dict set hold_swaps $name $slower
+                    replace_cell $inst [lib_cell $slower]
+                    incr picked
+                    break
+                }
+            }
+            puts "setup_swap: round $round, [llength $paths] paths under $hold_margin ps of hold, $picked swaps,\
+ worst [format %.1f [worst_slack -min]] ps"
+            if {$picked == 0} break
+        }
+        set left [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1]
+        puts [format "setup_swap: flat %s ff hold WNS %.1f ps before, %.1f ps after %d hold swaps (%d new), %d endpoints still under %s ps" \
+            $mode $before [worst_slack -min] [dict size $hold_swaps] [expr {[dict size $hold_swaps] - $taken}] [llength $left] $hold_margin]
+        report_checks -path_delay min -group_path_count 20 -format end > $out/hold_after.rpt
+        set swaps $hold_swaps
+    }
     default {
-        error "setup_swap: SWAP_STEP is $::env(SWAP_STEP), not setup or hold"
+        error "setup_swap: SWAP_STEP is $::env(SWAP_STEP), not setup, hold or flathold"
     }
 }
 
