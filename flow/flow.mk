@@ -128,9 +128,13 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(PYTHON) $(SCRIPTS)/cell_count.py $(@D)/synth_stat.json --params "$(PARAMS)" > $(@D)/cell_count.txt
 	@cat $(@D)/cell_count.txt
 
-$(PART_DIR)/synth.odb: $(PART_DIR)/synth.v $(SCRIPTS)/synth_odb.tcl $(SCRIPTS)/kit.tcl
-$(TOP_DIR)/synth.odb: $(TOP_DIR)/synth.v $(SCRIPTS)/synth_odb.tcl $(SCRIPTS)/kit.tcl $(PART_LEF)
-$(BUILD)/%/synth.odb:
+$(PART_DIR)/synth_odb.stamp: $(PART_DIR)/synth.v FORCE
+	@$(STAMP) $@ $(PART_DIR)/synth.v $(SCRIPTS)/synth_odb.tcl $(SCRIPTS)/kit.tcl
+
+$(TOP_DIR)/synth_odb.stamp: $(TOP_DIR)/synth.v $(PART_LEF) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/synth.v $(SCRIPTS)/synth_odb.tcl $(SCRIPTS)/kit.tcl $(PART_LEF)
+
+$(BUILD)/%/synth.odb: $(BUILD)/%/synth_odb.stamp
 	$(stage_env) MACRO_LIBS= $(OPENROAD) -threads $(THREADS) -no_init -exit $(SCRIPTS)/synth_odb.tcl \
 	  > $(@D)/synth_odb.log 2>&1 || (tail -20 $(@D)/synth_odb.log; exit 1)
 
@@ -403,6 +407,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def
 	mv $(@D)/partial.gds $@
 
 # Partition views for the top, one corner a session
+# Stamped by content like the stages, so that a new checkout beside an old build keeps them.
 # Several corners in one session give the fast view the slow clock-to-output. The views drop
 # set_driving_cell, which write_timing_model would count into every arc, the derates, which the
 # top applies again to the partition as a cell, and the mode constants,
@@ -424,10 +429,14 @@ $(PART_DIR)/$(PART)_%.lib:
 $(PART_DIR)/$(PART).lef:
 	@test -f $@
 else
-$(PART_DIR)/$(PART)_%.lib: $(PART_DIR)/final.odb $(PART_DIR)/final.spef $(PART_DIR)/views.sdc $(SCRIPTS)/timing_view.tcl
+$(PART_DIR)/views.stamp: $(PART_DIR)/final.odb FORCE
+	@$(STAMP) $@ --setting "$(SS_LIBS) $(FAST_LIB_FILES)" $(PART_DIR)/final.odb $(PART_DIR)/final.spef \
+	  flow/constraints/$(PART).func.sdc $(SCRIPTS)/timing_view.tcl $(SCRIPTS)/abstract_lef.tcl
+
+$(PART_DIR)/$(PART)_%.lib: $(PART_DIR)/views.stamp | $(PART_DIR)/views.sdc
 	VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" $(openroad_run) $(SCRIPTS)/timing_view.tcl > $(@D)/view_$*.log 2>&1 || (tail -20 $(@D)/view_$*.log; exit 1)
 
-$(PART_DIR)/$(PART).lef: $(PART_DIR)/final.odb $(SCRIPTS)/abstract_lef.tcl
+$(PART_DIR)/$(PART).lef: $(PART_DIR)/views.stamp
 	$(openroad_run) $(SCRIPTS)/abstract_lef.tcl > $(@D)/abstract_lef.log 2>&1 || (tail -20 $(@D)/abstract_lef.log; exit 1)
 endif
 
