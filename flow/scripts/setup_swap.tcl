@@ -192,8 +192,9 @@ switch $::env(SWAP_STEP) {
         # does not see: flat, u_sc3's root buffer switched 97 ps at FF behind 30 fF of wire, and hold
         # into u_sc3 read -12.2 ps flat against +7.0 ps at the top (flat-sta-6). The step first takes
         # the capturing partition's chain (u_scN_clkbuf_*, named so by cts_top.tcl) to SLVT, which
-        # sharpens that edge, then slows the top cells on each path left, launching register first,
-        # by one flavour (SLVT to LVT, LVT to RVT). Same outlines and pins, so the routing stands.
+        # clocks that partition about 8 ps earlier, then slows the top cells on each path left,
+        # launching register first, by one flavour (SLVT to LVT, LVT to RVT). Same outlines and
+        # pins, so the routing stands.
         if {[info exists ::env(SWAP_VIEW)] || $corner ne "ff"} {
             error "setup_swap: the flat hold step runs flat at ff"
         }
