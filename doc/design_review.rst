@@ -449,8 +449,13 @@ the flow.
      - partly: the floorplan check on the routed top finds no row, cell,
        wire or via in the northeast quarter (``floorplan-final-1``; it fails
        on one wire put there, ``floorplan-final-case-1``), and
-       ``make signoff`` runs it; clock buffer displacement by legalization
-       not measured
+       ``make signoff`` runs it. Displacement by legalization, read from
+       the legalizer's own report in the clock tree stage's log
+       (``cts-top-28``, 15 legalizations: chains, trims and the tree
+       builder's buffers): at most 12.5 um for any cell, 306.8 um in all in
+       the largest round, and 6.5 um at most after the tree builder
+       (1,046.8 um in all). The report counts every cell moved, not clock
+       buffers alone, and names none
    * - C10
      - With SS and FF loaded together, the FF latency of ``axi_clk`` up to
        the gate was taken from SS, an error of up to the 215 ps between the
@@ -494,12 +499,14 @@ the flow.
        FF from its timing views.
      - Flat timing across the hierarchy at SS and FF for ``u_sc0`` and
        ``u_sc2``, pin latency of each partition per corner
-     - partly: on the rebuilt top, flat setup is met in both modes at SS
-       and FF (+11.0 ps in ``func`` at SS), and flat hold misses by 12.2 ps
-       at FF in both modes on inputs of ``u_sc3`` from ``u_channel3``
-       (``flat-sta-6``): the chain to ``u_sc3``'s clock pin ends on a
-       30 fF wire, and the partition's view, written behind an ideal clock
-       edge, does not show the 97 ps that its root buffer then takes
+     - passes with a thin hold margin: flat timing of ``final-top-4`` is
+       met in both modes at SS and FF (``flat-sta-7``: setup +11.0 ps in
+       ``func`` at SS, hold +2.3 ps at FF). Before the finish stage's flat
+       hold swaps it missed by 12.2 ps at FF on inputs of ``u_sc3`` from
+       ``u_channel3`` (``flat-sta-6``): the chain to ``u_sc3``'s clock pin
+       ends on a 30 fF wire, and the partition's view, written behind an
+       ideal clock edge, does not show the 97 ps that its root buffer then
+       takes
    * - C13
      - The tap banks' view is one typical view (0.7 V, 25 C) with 218 ps
        clock to output and 50 ps setup and hold on every input at every
@@ -541,12 +548,17 @@ the flow.
        of port registers as the signoff port-skew report.
      - Comparison of the trimmed list with the signoff port-skew report,
        check seen to fail once on a list with one register added
-     - open: the clock tree stage (``cts-top-28``) groups 1,774
-       registers into 24 port groups, while sign-off counts 444 port
-       registers on ``core_clk`` and 86 on ``axi_clk``
-       (``signoff-top-6``), so the flow trims more registers than
-       sign-off judges; port skew passes at every corner (30.9 ps at SS).
-       No comparison check written
+     - open, with the design changed under it: since ``cts-top-23`` the
+       clock tree stage no longer looks for port registers by path. It
+       groups every register outside the hub on a 50 um grid (1,774
+       registers in 24 groups in ``cts-top-28``) and trims each group's
+       chain to one target latency, so sign-off's 444 port registers on
+       ``core_clk`` and 86 on ``axi_clk`` lie in trimmed groups or behind
+       the AXI gate's chain, and nothing is trimmed by a wrong list. Port
+       skew passes at every corner (29.2 ps at SS, ``signoff-top-9``).
+       The comparison check was not written: sign-off's report gives the
+       count of its port registers, and its timing tables (read for
+       ``signoff-top-9``) carry no list of them
    * - C16
      - BUFx12f chains 40 um apart reach about 30 ps of slew at TT
        (estimate), within the 60 ps limit. The long runs are the ``core_clk``

@@ -426,6 +426,20 @@ that the pin buffers above now serve. On the rebuilt top
 from ``slew_swap.txt``, under the database's names, whose brackets are
 escaped.
 
+Ahead of the setup steps, a hold step times the chip flat at FF, in
+``func`` and then in ``shift``, and works on each path with less than 5 ps
+of hold. It first gives the capturing partition's clock chain
+(``u_scN_clkbuf_*``, named so by ``cts_top.tcl``) the SLVT flavour, which
+clocks that partition about 8 ps earlier, then slows the top cells left on
+each path by one flavour (SLVT to LVT, LVT to RVT), launching register
+first. The setup steps leave these cells alone, and the hold checks after
+them include the swaps. The cause is the partition's view, written behind
+an ideal clock edge: the top does not see the 96 ps that the partition's
+root buffer takes at FF behind the 30 fF last wire of ``u_sc3``'s chain.
+On ``final-top-4`` the step swapped both buffers of that chain and 97
+registers of ``u_channel3`` (flat hold at FF -12.2 to +2.3 ps,
+``flat-sta-7``; seven endpoints stay under the 5 ps aim).
+
 ``finish.tcl`` fills the empty sites with decap and
 filler cells, joins them to the supplies, and writes ``final.odb``,
 ``final.def`` and the netlist without physical cells (``final.v``) before

@@ -209,9 +209,32 @@ partition the root buffer then takes 97 ps at FF, so its registers are
 clocked 107 ps after the launching registers. The partition's views are
 written with an ideal edge at the clock pin, so the top's own timing reads
 +7.0 ps there (``signoff-top-7``). Swapping both chain buffers to SLVT
-(``whatif-flat-1``) takes the miss to -4.4 ps without any setup loss. The
-fix at the cause is a chain that ends with a buffer beside each partition's
-clock pin, a clock tree change that needs the top built again.
+(``whatif-flat-1``) takes the miss to -4.4 ps without any setup loss. A
+chain that ends with a buffer beside each partition's clock pin would take
+the cause away, but it is a clock tree change that needs the top built
+again.
+
+The finish stage now repairs it on the routed database, since threshold
+swaps keep every wire (7bddc5a). A first session times the chip flat at FF
+in ``func``, takes the chain of each partition that captures a path under
+5 ps of hold to SLVT (``u_sc3_clkbuf_1`` and ``u_sc3_clkbuf_2``), and then
+slows the first top cell of each path left by one flavour, which is the
+launching register (97 registers of ``u_channel3`` from LVT to RVT). A
+second session does the same in ``shift``, and the setup swaps that follow
+keep these cells. The chain is faster by 7.8 ps, but the 96 ps from the
+last chain buffer through the partition's root buffer stay, so the
+repair leaves +2.3 ps (``final-top-4``)::
+
+    setup_swap: round 1, 97 paths under 5 ps of hold, 98 swaps, worst -4.4 ps
+    setup_swap: round 2, 7 paths under 5 ps of hold, 1 swaps, worst 2.3 ps
+    setup_swap: flat func ff hold WNS -12.2 ps before, 2.3 ps after 99 hold swaps (99 new), 7 endpoints still under 5 ps
+
+Flat timing then passes in every mode at both corners (``flat-sta-7``):
+setup +11.0 ps at SS in ``func``, hold +2.3 ps at FF in both modes on
+``u_channel3.u_pbus_command.stage[64]`` to ``u_sc3/bus_write_data[23]``.
+The same swaps, timed on the top with the partition's views
+(``whatif-flat-2``), move setup at SS from 9.87 to 9.86 ps and hold at FF
+from 6.99 to 20.10 ps in ``func`` and from 1.61 to 9.24 ps in ``shift``.
 
 .. list-table:: Attempts on the top's slack
    :header-rows: 1
@@ -245,6 +268,12 @@ clock pin, a clock tree change that needs the top built again.
      - SIGNOFF PASS, 29 checks: setup +10.0 ps, hold +0.06 ps
        (``signoff-top-9``); flat hold -12.2 ps into ``u_sc3``
        (``flat-sta-6``)
+   * - ``final-top-4``
+     - Hold swaps chosen flat at FF ahead of the setup swaps:
+       ``u_sc3``'s chain to SLVT, 97 launching registers to RVT
+     - SIGNOFF PASS, 29 checks: setup +10.0 ps, hold +9.4 ps at FF in
+       ``shift`` and +20.2 ps in ``func`` (``signoff-top-10``); flat
+       timing passes in all four sessions, hold +2.3 ps (``flat-sta-7``)
 
 Electrical
 ----------
@@ -275,8 +304,10 @@ of ``final-top-1``), hold passes in both modes at SS and FF (+3.7 and
 (``flat-sta-6``, the partition of ``reroute-part-1`` four times in
 ``final-top-3``) setup is met in both modes at SS and FF (+11.0 ps in
 ``func`` at SS), and hold misses at FF by 12.2 ps (TNS -386.4 ps) in both
-modes on inputs of ``u_sc3``, for the cause given under *Slack*. The check
-stays in ``signoff/pending``.
+modes on inputs of ``u_sc3``, for the cause given under *Slack*. With the
+finish stage's hold swaps (``final-top-4``) every session passes
+(``flat-sta-7``): setup +11.0 ps and hold +2.3 ps, and ``signoff/pending``
+no longer lists the check.
 
 Repair on the routed database
 -----------------------------
@@ -376,11 +407,20 @@ VSS, against 3% per rail (``targets-3``). The maps are ``subcarrier_eq_ir_*_afte
 What is open
 ------------
 
-The partition is signed off (``signoff-part-6``). At the top, one class
-stays open: setup at SS in ``func`` on four ``scan_in`` paths
-(``signoff-top-6``), and flat timing on those and on the lockup latch
-paths into ``u_sc2`` (``flat-sta-4``). Both rows stand in
-``signoff/pending``. The top was built on the partition's views from
-before ``reroute-part-1``, which changed them by up to 2.0 ps, so make
-rebuilds the top from its clock tree stage at this commit; that rebuild,
-and a clean ``make signoff`` in one run, have not been done.
+Both levels are signed off: the partition by ``signoff-part-6`` and the
+top by ``signoff-top-10`` on ``final-top-4``, and flat timing passes in
+every mode at both corners (``flat-sta-7``); ``signoff/pending`` is empty.
+Flat hold keeps only +2.3 ps into ``u_sc3``: the long last wire of its
+clock chain is still there, and only a clock tree that ends each
+partition's chain beside its clock pin takes it away.
+
+The top's layout comes from make from its clock tree stage
+(``cts-top-28`` to ``eco2-top-4``) and a finish stage run with make's own
+commands (``final-top-4``, 7bddc5a), in a build folder that shares the
+partition of ``make-signoff-3`` and ``reroute-part-1``. A clean
+``make signoff`` in one build folder (``make-signoff-4``, started empty at
+b508207 on 10 threads) ended with its machine in the partition's detailed
+route, after reproducing ``route-6``'s placement, clock tree and global
+route figures; ``make-signoff-5`` started again, empty, at 48d56cd. Make
+resumes such a run from the last stage whose inputs' content is
+unchanged.

@@ -1,6 +1,50 @@
 Flat timing across the hierarchy
 ================================
 
+Final layout (``flat-sta-7``)
+-----------------------------
+
+``make -j2 -f checks/targets.mk flat-sta`` on the final netlists and SPEFs
+of ``reroute-part-1`` (four times) and ``final-top-4``, two sessions of two
+threads at a time. Every session passes and every loaded net is
+annotated. The layout before the finish stage's hold swaps
+(``final-top-3``, ``flat-sta-6``) missed hold at FF by 12.2 ps (TNS
+-386.4 ps) in both modes into ``u_sc3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +11.0 ps
+     - +19.3 ps
+   * - ``func``
+     - FF
+     - +92.4 ps
+     - +2.3 ps
+   * - ``shift``
+     - SS
+     - +1,437.4 ps
+     - +19.3 ps
+   * - ``shift``
+     - FF
+     - +2,665.5 ps
+     - +2.3 ps
+
+The worst hold path at FF, in both modes (``func_ff/hold.rpt``), with the
+clock chain into ``u_sc3`` at SLVT::
+
+    Startpoint: u_channel3.u_pbus_command.stage[64]$_DFF_P_
+    Endpoint: u_sc3/bus_write_data[23]$_DFF_P_
+         1   26.76   10.84   25.54  118.03 ^ u_sc3_clkbuf_1/Y (BUFx12_ASAP7_75t_SL)
+         1   30.22   17.49   67.29  185.31 ^ u_sc3_clkbuf_2/Y (BUFx12_ASAP7_75t_SL)
+         5   23.36   20.68   96.35  281.66 ^ u_sc3/clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+                                      2.32   slack (MET)
+
 Clean run (``flat-sta-2``)
 --------------------------
 

@@ -6,10 +6,10 @@ aarhus_eq,core_area_um2,116923
 aarhus_eq,die_area_um2,117745
 aarhus_eq,excepted_endpoints,0
 aarhus_eq,exceptions,3
-aarhus_eq,hold_slack_ns,5.7e-05
+aarhus_eq,hold_slack_ns,0.009354
 aarhus_eq,period_ns,0.941
 aarhus_eq,power_mw,220.167
-aarhus_eq,setup_slack_ns,0.009967
+aarhus_eq,setup_slack_ns,0.009958
 aarhus_eq,synth_cells,31469
 aarhus_eq,timed_endpoints,23718
 aarhus_eq,wire_length_um,269450

@@ -1,6 +1,59 @@
 Top sign-off
 ============
 
+Flat hold repaired in the finish stage (``signoff-top-10``, ``final-top-4``)
+----------------------------------------------------------------------------
+
+``signoff run signoff/aarhus_eq.toml -j 10 --record`` on the top of
+``final-top-4``: the placement and wires of ``final-top-3``, with the
+finish stage's flat hold swaps (``u_sc3_clkbuf_1`` and ``u_sc3_clkbuf_2``
+to SLVT, 97 registers of ``u_channel3`` to RVT) and the partition's own
+run of ``signoff-part-6`` beside it: SIGNOFF PASS, 29 checks, in 57 min
+(DRC 3,344 s). The figures went to ``runs/signoff.csv``. Hold at FF rose
+from +0.06 to +9.4 ps in ``shift`` and from +7.0 to +20.2 ps in ``func``;
+hold out of ``u_sc3`` at SS fell from +51.2 to +35.1 ps, since its
+registers are now clocked 8 ps earlier.
+
+::
+
+    PASS  slack        36 of 36 items passed, 149 s
+    PASS  clocks       13 of 13 items passed, 754 s
+    PASS  drc          3 of 3 items passed, 3344 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS aarhus_eq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +10.0 ps (``sym_data[90]``)
+     - +35.1 ps (``u_sc3/pbus_rdata[20]``)
+   * - ``func``
+     - TT
+     - +40.9 ps
+     - +33.4 ps
+   * - ``func``
+     - FF
+     - +56.6 ps
+     - +20.2 ps (``scan_in[1]`` into ``u_sc3``)
+   * - ``shift``
+     - SS
+     - +1,577.6 ps
+     - +35.1 ps
+   * - ``shift``
+     - TT
+     - +2,329.4 ps
+     - +32.2 ps
+   * - ``shift``
+     - FF
+     - +2,780.1 ps
+     - +9.4 ps (``scan_in[1]`` into ``u_sc3``)
+
 Rebuilt layout (``signoff-top-9``, ``final-top-3``)
 ---------------------------------------------------
 
