@@ -106,6 +106,16 @@ $(TOP_DIR)/%: SCAN_THREAD :=
 stage_env = LEVEL=$(LEVEL) OUT_DIR=$(@D) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) MACRO_W="$(MACRO_W)" MACRO_LEFS="$(MACRO_LEFS)" MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FF="$(MACRO_LIBS_FF)" \
             SDC_FUNC=flow/constraints/$(LEVEL).func.sdc FINISH_IN=$(FINISH_IN)
 openroad_run = $(stage_env) $(OPENROAD) -threads $(THREADS) -no_init -exit
+
+# The detailed router's result depends on its thread count, so each level routes at the count that
+# its layout was closed at, whatever THREADS is: the partition at 10 (route-6), the top at 12
+# (route-top-28; at 10 its route moved flat hold at FF to -8.1 ps after the finish swaps). The top's
+# stamps carry the count; the partition has routed at 10 since route-6.
+$(PART_DIR)/%: ROUTE_THREADS := 10
+$(TOP_DIR)/%: ROUTE_THREADS := 12
+$(PART_DIR)/%: ROUTE_STAMP =
+$(TOP_DIR)/%: ROUTE_STAMP = --setting "route threads $(ROUTE_THREADS)"
+route_run = $(stage_env) $(OPENROAD) -threads $(ROUTE_THREADS) -no_init -exit
 python_run = $(stage_env) $(OPENROAD) -threads $(THREADS) -python -exit
 
 # Synthesis
@@ -283,11 +293,11 @@ route-$(PART): $(PART_DIR)/route.odb
 route-$(TOP): $(TOP_DIR)/route.odb
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/groute.odb FORCE
-	@$(STAMP) $@ --setting "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" $(@D)/groute.odb $(SCRIPTS)/detail_route.tcl
+	@$(STAMP) $@ --setting "$(SIGNAL_LAYERS) $(CLOCK_LAYERS)" $(ROUTE_STAMP) $(@D)/groute.odb $(SCRIPTS)/detail_route.tcl
 
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	@echo "route: $(LEVEL)"
-	$(openroad_run) $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
+	$(route_run) $(SCRIPTS)/detail_route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Timing repair on the extracted wires, the slow corner first and then the fast one
 # The partition keeps 20 ps of hold, because flat timing reads hold inside a block 4 to 6 ps worse
@@ -298,23 +308,23 @@ eco-$(PART): $(PART_DIR)/eco.odb
 eco-$(TOP): $(TOP_DIR)/eco.odb
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/route.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(ECO_MARGINS) $(ROUTE_ADJUSTMENTS)" \
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(ECO_MARGINS) $(ROUTE_ADJUSTMENTS)" $(ROUTE_STAMP) \
 	  $(@D)/route.odb flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_free.tcl $(SCRIPTS)/layer_rc.tcl
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 	@echo "eco: $(LEVEL)"
-	$(ECO_MARGINS) ECO_CORNER=ss ECO_IN=route ECO_OUT=eco_ss ECO_ROUTE=0 $(openroad_run) $(SCRIPTS)/eco.tcl 2>&1 | tee $(@D)/eco_ss.log; test $${PIPESTATUS[0]} -eq 0
-	$(ECO_MARGINS) ECO_CORNER=ff ECO_IN=eco_ss ECO_OUT=eco ECO_ROUTE=1 $(openroad_run) $(SCRIPTS)/eco.tcl 2>&1 | tee $(@D)/eco_ff.log; test $${PIPESTATUS[0]} -eq 0
+	$(ECO_MARGINS) ECO_CORNER=ss ECO_IN=route ECO_OUT=eco_ss ECO_ROUTE=0 $(route_run) $(SCRIPTS)/eco.tcl 2>&1 | tee $(@D)/eco_ss.log; test $${PIPESTATUS[0]} -eq 0
+	$(ECO_MARGINS) ECO_CORNER=ff ECO_IN=eco_ss ECO_OUT=eco ECO_ROUTE=1 $(route_run) $(SCRIPTS)/eco.tcl 2>&1 | tee $(@D)/eco_ff.log; test $${PIPESTATUS[0]} -eq 0
 
 # Second repair of the top: slew and hold in func and shift at SS and FF, one session each, and a
 # new route of the level. Sign-off read hold 7 to 14 ps worse than the flow's sessions
 # (signoff-top-4 against eco-top-1), and the new route moves slack too, hence 25 ps of hold margin.
 eco2-$(TOP): $(TOP_DIR)/eco2.odb
 ECO2_MARGINS := ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=25 ECO_PIN_SLEW=100
-eco2_run = $(ECO2_MARGINS) SDC_SHIFT=flow/constraints/$(LEVEL).shift.sdc $(openroad_run) $(SCRIPTS)/eco2.tcl
+eco2_run = $(ECO2_MARGINS) SDC_SHIFT=flow/constraints/$(LEVEL).shift.sdc $(route_run) $(SCRIPTS)/eco2.tcl
 
 $(TOP_DIR)/eco2.stamp: $(TOP_DIR)/eco.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(ECO2_MARGINS) $(ROUTE_ADJUSTMENTS)" \
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(ECO2_MARGINS) $(ROUTE_ADJUSTMENTS)" $(ROUTE_STAMP) \
 	  $(@D)/eco.odb flow/constraints/$(LEVEL).func.sdc flow/constraints/$(LEVEL).shift.sdc $(SCRIPTS)/eco2.tcl $(SCRIPTS)/scan_free.tcl \
 	  $(SCRIPTS)/layer_rc.tcl
 
@@ -345,7 +355,7 @@ $(PART_DIR)/final.odb: $(PART_DIR)/finish.stamp
 	@echo "finish: $(LEVEL)"
 	$(openroad_run) $(SCRIPTS)/slew_swap.tcl > $(@D)/slew_swap.log 2>&1 || (tail -20 $(@D)/slew_swap.log; exit 1)
 	@tail -1 $(@D)/slew_swap.log
-	$(openroad_run) $(SCRIPTS)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
+	$(route_run) $(SCRIPTS)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 # The top's hold swaps are chosen on the flat chip, with the partition's final netlist and
 # parasitics under each copy, at FF in func and then in shift. Its setup swaps are chosen flat at
