@@ -24,14 +24,13 @@ You run every target from the repository root::
 
 Each stage writes its database and logs to ``build/flow/LEVEL/``. Tools run
 with 8 threads (``THREADS``), and ``MAIN_TAPS`` (default 2) sets the
-partition's size. The detailed router's result depends on its thread
-count, so the stages that route (detailed route, the repair stages and the
-partition's finish) run at the count that each level's layout was closed
-at, whatever ``THREADS`` says: 10 for the partition and 12 for the top.
-Every other stage repeats at any count tried (the top's placement, clock
-tree and global route gave the same figures at 10 and 12 threads). At 10
-threads the top's route came out otherwise, and after the finish swaps
-flat hold at FF read -8.1 ps (``make-signoff-5``, first attempt). Outputs are under ``build/``, which is never committed.
+partition's size. The stages that route (detailed route, the repair
+stages and the partition's finish) run at a pinned thread count, whatever
+``THREADS`` says, so that a layout repeats: 10 for the partition and 12
+for the top, the counts at which their layouts were closed. In
+``make-signoff-5`` the top's placement, clock tree, global route, detailed
+route and first repair stage gave the same figures at 10 and at 12
+threads. Outputs are under ``build/``, which is never committed.
 The top is built on the routed partition's LEF and timing views. With
 ``TOP_VIEWS=placed`` it takes the placed partition's estimates instead, which
 lets you try the top's placement and tree before the partition is routed.

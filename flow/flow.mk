@@ -107,10 +107,10 @@ stage_env = LEVEL=$(LEVEL) OUT_DIR=$(@D) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LA
             SDC_FUNC=flow/constraints/$(LEVEL).func.sdc FINISH_IN=$(FINISH_IN)
 openroad_run = $(stage_env) $(OPENROAD) -threads $(THREADS) -no_init -exit
 
-# The detailed router's result depends on its thread count, so each level routes at the count that
-# its layout was closed at, whatever THREADS is: the partition at 10 (route-6), the top at 12
-# (route-top-28; at 10 its route moved flat hold at FF to -8.1 ps after the finish swaps). The top's
-# stamps carry the count; the partition has routed at 10 since route-6.
+# The stages that route run at a pinned thread count, whatever THREADS is, so that a layout repeats:
+# the partition at 10 (route-6), the top at 12 (route-top-28). The top's route gave the same markers
+# and repair figures at 10 and 12 (make-signoff-5). The top's stamps carry the count; the partition
+# has routed at 10 since route-6.
 $(PART_DIR)/%: ROUTE_THREADS := 10
 $(TOP_DIR)/%: ROUTE_THREADS := 12
 $(PART_DIR)/%: ROUTE_STAMP =
