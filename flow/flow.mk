@@ -225,6 +225,13 @@ $(BUILD)/%/drop_VDD.png: $(BUILD)/%/pdn.odb $(SCRIPTS)/drop.tcl $(SCRIPTS)/drop_
 bump-sources: $(TOP_DIR)/pdn.odb $(SCRIPTS)/bump_sources.py
 	$(PYTHON) $(SCRIPTS)/bump_sources.py $(TOP_DIR) signoff/$(TOP).bumps.toml
 
+# The top's stages that time the level hash the content of the macros' views, since the partition's
+# views change with its layout: final-top-4 was placed on views that the partition's reroute later
+# replaced, and its placement was kept because this stamp held only their names. The partition's
+# macro views come from the kit.
+$(PART_DIR)/%: VIEW_FILES =
+$(TOP_DIR)/%: VIEW_FILES = $(sort $(MACRO_LIBS) $(MACRO_LIBS_FF))
+
 # Placement
 export PLACE_DENSITY := 0.62
 place: place-$(PART) place-$(TOP)
@@ -232,7 +239,7 @@ place-$(PART): $(PART_DIR)/place.odb
 place-$(TOP): $(TOP_DIR)/place.odb
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/pdn.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(PLACE_DENSITY) $(SIGNAL_LAYERS)" $(@D)/pdn.odb flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/scan.py \
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(PLACE_DENSITY) $(SIGNAL_LAYERS)" $(@D)/pdn.odb $(VIEW_FILES) flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/scan.py \
 	  $(SCRIPTS)/place.tcl $(SCRIPTS)/place_detail.tcl $(SCRIPTS)/kit.tcl $(SCRIPTS)/check_log.py \
 	  $(SCRIPTS)/path_modules.py $(SCRIPTS)/layer_rc.tcl $(SCRIPTS)/ideal_clock_model.py $(SCAN_THREAD)
 
@@ -281,7 +288,7 @@ groute-$(PART): $(PART_DIR)/groute.odb
 groute-$(TOP): $(TOP_DIR)/groute.odb
 
 $(BUILD)/%/groute.stamp: $(BUILD)/%/cts.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(FAST_LIB_FILES) $(ROUTE_ADJUSTMENTS) $(CLOCK_LAYERS)" $(@D)/cts.odb \
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(FAST_LIB_FILES) $(ROUTE_ADJUSTMENTS) $(CLOCK_LAYERS)" $(@D)/cts.odb $(VIEW_FILES) \
 	  flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/global_route.tcl $(SCRIPTS)/scan_free.tcl $(SCRIPTS)/layer_rc.tcl $(SCRIPTS)/axi_hold_free.tcl
 
 $(BUILD)/%/groute.odb: $(BUILD)/%/groute.stamp
@@ -309,7 +316,7 @@ eco-$(TOP): $(TOP_DIR)/eco.odb
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/route.odb FORCE
 	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(ECO_MARGINS) $(ROUTE_ADJUSTMENTS)" $(ROUTE_STAMP) \
-	  $(@D)/route.odb flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_free.tcl $(SCRIPTS)/layer_rc.tcl
+	  $(@D)/route.odb $(VIEW_FILES) flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/eco.tcl $(SCRIPTS)/scan_free.tcl $(SCRIPTS)/layer_rc.tcl
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 	@echo "eco: $(LEVEL)"
@@ -325,7 +332,7 @@ eco2_run = $(ECO2_MARGINS) SDC_SHIFT=flow/constraints/$(LEVEL).shift.sdc $(route
 
 $(TOP_DIR)/eco2.stamp: $(TOP_DIR)/eco.odb FORCE
 	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FAST_LIB_FILES) $(ECO2_MARGINS) $(ROUTE_ADJUSTMENTS)" $(ROUTE_STAMP) \
-	  $(@D)/eco.odb flow/constraints/$(LEVEL).func.sdc flow/constraints/$(LEVEL).shift.sdc $(SCRIPTS)/eco2.tcl $(SCRIPTS)/scan_free.tcl \
+	  $(@D)/eco.odb $(VIEW_FILES) flow/constraints/$(LEVEL).func.sdc flow/constraints/$(LEVEL).shift.sdc $(SCRIPTS)/eco2.tcl $(SCRIPTS)/scan_free.tcl \
 	  $(SCRIPTS)/layer_rc.tcl
 
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.stamp
