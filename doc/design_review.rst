@@ -499,11 +499,12 @@ the flow.
        FF from its timing views.
      - Flat timing across the hierarchy at SS and FF for ``u_sc0`` and
        ``u_sc2``, pin latency of each partition per corner
-     - passes with a thin hold margin: flat timing of ``final-top-4`` is
-       met in both modes at SS and FF (``flat-sta-7``: setup +11.0 ps in
-       ``func`` at SS, hold +2.3 ps at FF). Before the finish stage's flat
-       hold swaps it missed by 12.2 ps at FF on inputs of ``u_sc3`` from
-       ``u_channel3`` (``flat-sta-6``): the chain to ``u_sc3``'s clock pin
+     - open: on the clean build's layout (``final-top-5``) flat hold misses
+       by 8.1 ps at FF in both modes on inputs of ``u_sc3`` from
+       ``u_channel3`` after the finish stage's flat hold swaps
+       (``flat-sta-8``); setup is met (+1.8 ps). The earlier
+       ``final-top-4`` met it (+2.3 ps, ``flat-sta-7``), and before any
+       swap it missed by 12.2 ps (``flat-sta-6``): the chain to ``u_sc3``'s clock pin
        ends on a 30 fF wire, and the partition's view, written behind an
        ideal clock edge, does not show the 97 ps that its root buffer then
        takes

@@ -404,23 +404,61 @@ VSS, against 3% per rail (``targets-3``). The maps are ``subcarrier_eq_ir_*_afte
 ``aarhus_eq_ir_*_after.png`` (release layout, ``signoff-top-6``, worst at
 (345.3, 69.0) um, the supply terminal of ``u_sc2``, full scale 1.8%).
 
+Release run
+-----------
+
+``make-signoff-5`` ran ``make signoff`` in a clean clone with an empty
+build folder, at 48d56cd and then, for its top, at 84585a1 (10 threads,
+the routing stages pinned). The partition came out the same as
+``route-6`` and ``reroute-part-1`` at every stage (``route-7``) and gives
+SIGNOFF PASS with 29 checks (``signoff-part-8``: setup +11.1 ps, hold
++15.1 ps). The top gives SIGNOFF PASS with 30 checks (``signoff-top-11``
+on ``final-top-5``): setup +18.4 ps at SS on the output ``sym_data[87]``,
+hold +0.56 ps at FF in ``shift`` and +11.2 ps in ``func``, both on
+``scan_in[1]`` into ``u_sc3``, port skew 28.3 ps at SS, drop 1.354% and
+1.492%. Flat timing fails on hold at FF (``flat-sta-8``):
+
+.. code-block:: text
+
+   flat-sta: PASS func ss: setup WNS 1.8 TNS 0.0, hold WNS 16.6 TNS 0.0 ps, 0 unannotated, propagated clocks
+   flat-sta: FAIL func ff: setup WNS 114.4 TNS 0.0, hold WNS -8.1 TNS -146.1 ps, 0 unannotated, propagated clocks (failed on hold)
+   flat-sta: PASS shift ss: setup WNS 1419.9 TNS 0.0, hold WNS 16.6 TNS 0.0 ps, 0 unannotated, propagated clocks
+   flat-sta: FAIL shift ff: setup WNS 2659.3 TNS 0.0, hold WNS -8.1 TNS -146.1 ps, 0 unannotated, propagated clocks (failed on hold)
+
+The top's placement, clock tree and global route gave ``place-top-24``'s,
+``cts-top-28``'s and ``groute-top-28``'s figures, but the detailed route
+differs (357,127 vias against 357,099) and so does everything after it:
+the first repair stage read -18.3 ps of hold at SS against -15.1 ps, and
+the finish stage's flat hold step started from -22.7 ps and stopped at
+-8.1 ps after 133 swaps, where ``final-top-4`` reached +2.3 ps. Routing
+again at 12 threads gave the same route, byte for byte after the second
+repair stage. The likely cause is the placement: ``final-top-4`` was
+placed in ``make-signoff-3`` on the partition's views of ``route-6``,
+which ``reroute-part-1`` replaced, and make kept that placement because
+the top's placement stamp held only the views' names (fixed in 8c7ec4f).
+A clean build places on the rerouted views. ``final-top-4`` therefore
+cannot be rebuilt from the committed files, and ``final-top-5`` is the
+layout that make builds.
+
+A trial of the fix at the cause (``cts-trial-1``: each partition's chain
+ending 3 um from its clock pin) raised the tree's target latency from
+568.0 to 615.8 ps, with ``u_sc3``'s chain at 6 stages; it is not taken as
+it stands.
+
 What is open
 ------------
 
-Both levels are signed off: the partition by ``signoff-part-6`` and the
-top by ``signoff-top-10`` on ``final-top-4``, and flat timing passes in
-every mode at both corners (``flat-sta-7``); ``signoff/pending`` is empty.
-Flat hold keeps only +2.3 ps into ``u_sc3``: the long last wire of its
-clock chain is still there, and only a clock tree that ends each
-partition's chain beside its clock pin takes it away.
-
-The top's layout comes from make from its clock tree stage
-(``cts-top-28`` to ``eco2-top-4``) and a finish stage run with make's own
-commands (``final-top-4``, 7bddc5a), in a build folder that shares the
-partition of ``make-signoff-3`` and ``reroute-part-1``. A clean
-``make signoff`` in one build folder (``make-signoff-4``, started empty at
-b508207 on 10 threads) ended with its machine in the partition's detailed
-route, after reproducing ``route-6``'s placement, clock tree and global
-route figures; ``make-signoff-5`` started again, empty, at 48d56cd. Make
-resumes such a run from the last stage whose inputs' content is
-unchanged.
+``make-signoff-5`` gives SIGNOFF PASS at both levels from an empty build
+folder (``signoff-part-8``, ``signoff-top-11``), but flat hold at FF
+misses by 8.1 ps on inputs of ``u_sc3`` (``flat-sta-8``, listed in
+``signoff/pending``), so the clean run does not pass every own script and
+release 1.0 is not tagged. ``final-top-4`` (``signoff-top-10``,
+``flat-sta-7``) passed everything, but make no longer builds it (above).
+Three attempts at flat hold into ``u_sc3`` are recorded: the view's
+ideal clock edge found as the cause (``flat-sta-6``, ``whatif-flat-1``),
+flat hold swaps in the finish stage (``final-top-4``: +2.3 ps;
+``final-top-5``: -8.1 ps), and a chain ending beside each clock pin
+(``cts-trial-1``, target latency +48 ps). What remains is a clock tree
+that ends each partition's chain beside its pin without lengthening the
+tree, or flat hold repair with buffers in the second repair stage, and a
+new top build.

@@ -1,6 +1,41 @@
 Flat timing across the hierarchy
 ================================
 
+Clean release build (``flat-sta-8``)
+------------------------------------
+
+The ``flat_timing`` step of ``make-signoff-5`` on the final netlists and
+SPEFs of ``route-7`` (four times) and ``final-top-5``. Setup is met
+everywhere and every loaded net is annotated; hold at FF misses by 8.1 ps
+(TNS -146.1 ps) in both modes on inputs of ``u_sc3`` from ``u_channel3``
+(``sample``, ``bus_write_data``, ``bist_enable``), after the finish
+stage's flat hold swaps took it from -22.7 ps. The cause and the attempts
+are in the closure record, *Release run*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +1.8 ps
+     - +16.6 ps
+   * - ``func``
+     - FF
+     - +114.4 ps
+     - -8.1 ps
+   * - ``shift``
+     - SS
+     - +1,419.9 ps
+     - +16.6 ps
+   * - ``shift``
+     - FF
+     - +2,659.3 ps
+     - -8.1 ps
+
 Final layout (``flat-sta-7``)
 -----------------------------
 

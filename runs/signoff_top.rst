@@ -1,6 +1,64 @@
 Top sign-off
 ============
 
+Clean release build (``signoff-top-11``, ``final-top-5``)
+---------------------------------------------------------
+
+``make signoff`` in a clean clone with an empty build folder
+(``make-signoff-5``, 48d56cd, top stages at 84585a1) ran
+``signoff run signoff/aarhus_eq.toml -j 10`` on ``final-top-5`` with the
+partition of ``route-7`` inside and the partition's own run beside it:
+SIGNOFF PASS, 30 checks, in 27 min (DRC 1,585 s). The record check passes:
+every main figure lies within 2% of ``runs/signoff.csv``. Hold at FF in
+``shift`` keeps only +0.56 ps (``scan_in[1]`` into ``u_sc3``), and flat
+hold at FF misses (``flat-sta-8``).
+
+::
+
+    PASS  slack        36 of 36 items passed, 71 s
+    PASS  clocks       13 of 13 items passed, 343 s
+    PASS  drc          3 of 3 items passed, 1585 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS aarhus_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +18.4 ps (``sym_data[87]``)
+     - +41.9 ps (``u_sc3/pbus_rdata[20]``)
+   * - ``func``
+     - TT
+     - +62.7 ps
+     - +34.3 ps
+   * - ``func``
+     - FF
+     - +87.4 ps
+     - +11.2 ps (``scan_in[1]`` into ``u_sc3``)
+   * - ``shift``
+     - SS
+     - +1,559.1 ps
+     - +41.9 ps
+   * - ``shift``
+     - TT
+     - +2,318.8 ps
+     - +32.3 ps
+   * - ``shift``
+     - FF
+     - +2,774.7 ps
+     - +0.56 ps (``scan_in[1]`` into ``u_sc3``)
+
+Port skew is 28.3, 21.7 and 19.0 ps at SS, TT and FF over 444 port
+registers (mean 517.7, 389.3 and 315.4 ps), clock slew 49.2 ps at TT, the
+worst data slew 299.4 ps, power 220.2 mW (estimates), and the drop 1.354%
+on VDD and 1.492% on VSS at ``u_sc2``.
+
 Flat hold repaired in the finish stage (``signoff-top-10``, ``final-top-4``)
 ----------------------------------------------------------------------------
 
