@@ -72,10 +72,10 @@ only captures on every second ``core_clk`` edge. This relation rests on the
 alignment window above. The chip's timing should check ``axi_aclk`` at
 this pin as data against ``core_clk``.
 
-The block's clock reaches its port registers 508 ps after ``core_clk``
-at SS, 381 ps at TT and 308 ps at FF on the routed top (their mean in
-``signoff-top-9``; the placement estimate of ``cts-top-28`` was 565 ps at
-SS). Every port register lies within 30 ps of that mean at SS, 22 ps at
+The block's clock reaches its port registers 518 ps after ``core_clk``
+at SS, 389 ps at TT and 315 ps at FF on the routed top (their mean in
+``signoff-top-11``; the placement estimate of ``cts-top-28`` was 565 ps at
+SS). Every port register lies within 29 ps of that mean at SS, 22 ps at
 TT and 19 ps at FF, against the 47 ps of port skew that the specification
 allows, so that the chip sees one insertion delay for all ports. The port
 budgets below count from it, as the SDC's propagated clocks do.
