@@ -14,6 +14,7 @@ unit:
 	$(PYTHON) tests/unit/partition/run_partition_test.py --threads 2
 	$(PYTHON) tests/unit/estimator/run.py
 	bash tests/unit/control/run.sh
+	bash tests/unit/view/run.sh
 
 # Testbench vectors from the reference model
 cases:

@@ -459,10 +459,31 @@ The partition's timing views are written one corner a session, because with
 several corners loaded the fast view gets the slow clock-to-output and
 hides hold misses at the top. The views are written from a copy of the
 functional SDC (``views.sdc``) without ``set_driving_cell``, which
-``write_timing_model`` would count into every arc, without the derates,
-which the top applies to the partition as a cell, and without the mode
+``write_timing_model`` would count into every arc, and without the mode
 constants, so that scan arcs and functional arcs both appear. The LEF is the
 routed partition's abstract with its occupied layers blocked.
+
+``write_timing_model`` writes one model for one slew at the clock port,
+with scalar checks and delay tables over load only, and it leaves the
+derates out. The top derates the view's delay arcs as those of a cell, but
+not its checks. Both hid hold at the partitions' inputs from the top: the
+partition's root buffer behind ``u_sc3``'s 30 fF last wire takes 96 ps at
+FF, where the view, written behind an ideal edge, counted far less, and
+the derates inside (5% of the clock path and of the data path) were
+missing (top +11.2 ps, flat -8.1 ps in ``make-signoff-5``).
+``timing_view.tcl`` therefore writes the model at five clock slews (0, 25,
+50, 100 and 200 ps, ``VIEW_CLOCK_SLEWS``) and joins the arcs from the clock
+into tables over the clock pin's transition: checks in one dimension,
+clock-to-output delay and slew in two, with the load. At each slew it
+times the worst path from each input edge with and without the derates
+(``views_derate.sdc``, the derate lines of the functional SDC) and moves
+that input's setup or hold arc by the difference. On a small block behind
+a slow clock edge (``tests/cases/view_slew``), the top read hold at the
+block's input within 2 ps of flat timing with the joined view, where the
+single model was 11.8 ps optimistic. The
+shifts go to ``reports/view_CORNER_derate.rpt``. The clock tree path arcs
+stay those of the ideal edge, which ``cts_top.tcl`` reads as the
+partition's insertion delay.
 
 You can draw the clock buffers of ``cts.odb`` and the routing usage of
 ``groute.odb`` with ``flow/scripts/stage_picture.py``, as the run records do::

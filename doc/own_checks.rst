@@ -297,6 +297,13 @@ the bad ones were derived.
        report made on a database that is not found)
      - loop FAIL at 10 cycles, ir FAIL on the missing database
      - ``targets-bad-1``
+   * - ``tests/unit/view/run.sh``
+     - ``unit``
+     - the plain ``write_timing_model`` view of ``tests/cases/view_slew``
+       (one ideal clock edge, no derates)
+     - hold at the block's input 11.84 ps from flat timing, against the
+       4 ps bound; the joined view read 3.27 ps
+     - ``view-test-1``
    * - ``flow/scripts/flat_sta.tcl``
      - ``flat-sta-case``
      - top SPEF without net ``_00000_``, and missing, cut and
@@ -395,6 +402,12 @@ the skipped latch only in its item for all 32 lockup latches
 
 What is left out
 ----------------
+
+- The timing views take each data input at an ideal edge. A slow edge at
+  an input slows the partition's first cell, which the view does not show:
+  setup read 3.27 ps better than flat on the view test's 10 ps edge. The
+  top's second repair stage buffers partition inputs over 100 ps, and flat
+  timing reads the rest.
 
 - The signal layer ceilings (M6 in the partition, M7 at the top) are not
   checked here, because signoff's ``routing`` check holds every signal and

@@ -426,9 +426,13 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def
 # Partition views for the top, one corner a session
 # Stamped by content like the stages, so that a new checkout beside an old build keeps them.
 # Several corners in one session give the fast view the slow clock-to-output. The views drop
-# set_driving_cell, which write_timing_model would count into every arc, the derates, which the
-# top applies again to the partition as a cell, and the mode constants,
-# so that scan and functional arcs both appear.
+# set_driving_cell, which write_timing_model would count into every arc, and the mode constants,
+# so that scan and functional arcs both appear. write_timing_model ignores derates, and the top
+# derates the view's delay arcs but not its checks, so timing_view.tcl moves each input's setup
+# and hold arcs by what the derates cost inside (the top read hold 19 ps better than flat timing
+# without this).
+# Clock slews at which the views are written, joined into tables over the clock pin's transition
+VIEW_CLOCK_SLEWS := 0 25 50 100 200
 LIBS_ss := $(SS_LIBS)
 LIBS_ff := $(FAST_LIB_FILES)
 LIBS_tt := $(subst _SS_,_TT_,$(SS_LIBS))
@@ -436,6 +440,11 @@ views-$(PART): $(foreach corner,ss tt ff,$(PART_DIR)/$(PART)_$(corner).lib) $(PA
 
 $(PART_DIR)/views.sdc: flow/constraints/$(PART).func.sdc
 	grep -v -e set_driving_cell -e set_case_analysis -e set_timing_derate $< > $@
+
+# The derates, which each view folds into its input checks after the model is written
+$(BUILD)/%/views_derate.sdc: flow/constraints/%.func.sdc
+	@mkdir -p $(@D)
+	grep set_timing_derate $< > $@
 
 # TOP_ONLY=1 takes the partition's views as they stand, so that the top can be built while the
 # partition is changed. Without it the top follows every change of the partition.
@@ -447,11 +456,11 @@ $(PART_DIR)/$(PART).lef:
 	@test -f $@
 else
 $(PART_DIR)/views.stamp: $(PART_DIR)/final.odb FORCE
-	@$(STAMP) $@ --setting "$(SS_LIBS) $(FAST_LIB_FILES)" $(PART_DIR)/final.odb $(PART_DIR)/final.spef \
-	  flow/constraints/$(PART).func.sdc $(SCRIPTS)/timing_view.tcl $(SCRIPTS)/abstract_lef.tcl
+	@$(STAMP) $@ --setting "$(SS_LIBS) $(FAST_LIB_FILES) $(VIEW_CLOCK_SLEWS)" $(PART_DIR)/final.odb $(PART_DIR)/final.spef \
+	  flow/constraints/$(PART).func.sdc $(SCRIPTS)/timing_view.tcl $(SCRIPTS)/view_join.tcl $(SCRIPTS)/abstract_lef.tcl
 
-$(PART_DIR)/$(PART)_%.lib: $(PART_DIR)/views.stamp | $(PART_DIR)/views.sdc
-	VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" $(openroad_run) $(SCRIPTS)/timing_view.tcl > $(@D)/view_$*.log 2>&1 || (tail -20 $(@D)/view_$*.log; exit 1)
+$(PART_DIR)/$(PART)_%.lib: $(PART_DIR)/views.stamp | $(PART_DIR)/views.sdc $(PART_DIR)/views_derate.sdc
+	VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" VIEW_DERATE=$(PART_DIR)/views_derate.sdc VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" $(openroad_run) $(SCRIPTS)/timing_view.tcl > $(@D)/view_$*.log 2>&1 || (tail -20 $(@D)/view_$*.log; exit 1)
 
 $(PART_DIR)/$(PART).lef: $(PART_DIR)/views.stamp
 	$(openroad_run) $(SCRIPTS)/abstract_lef.tcl > $(@D)/abstract_lef.log 2>&1 || (tail -20 $(@D)/abstract_lef.log; exit 1)

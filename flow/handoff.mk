@@ -14,9 +14,9 @@ views-$(TOP): $(foreach corner,ss tt ff,$(TOP_DIR)/$(TOP)_$(corner).lib) $(TOP_D
 $(TOP_DIR)/views.sdc: flow/constraints/$(TOP).func.sdc
 	grep -v -e set_driving_cell -e set_case_analysis -e set_timing_derate $< > $@
 
-$(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/views.sdc $(SCRIPTS)/timing_view.tcl \
-                         $(PART_DIR)/$(PART)_%.lib $(RAM_LIB)
-	VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" $(openroad_run) $(SCRIPTS)/timing_view.tcl > $(@D)/view_$*.log 2>&1 || (tail -20 $(@D)/view_$*.log; exit 1)
+$(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/views.sdc $(TOP_DIR)/views_derate.sdc \
+                         $(SCRIPTS)/timing_view.tcl $(SCRIPTS)/view_join.tcl $(PART_DIR)/$(PART)_%.lib $(RAM_LIB)
+	VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*)" VIEW_DERATE=$(TOP_DIR)/views_derate.sdc VIEW_CLOCK_SLEWS="$(VIEW_CLOCK_SLEWS)" $(openroad_run) $(SCRIPTS)/timing_view.tcl > $(@D)/view_$*.log 2>&1 || (tail -20 $(@D)/view_$*.log; exit 1)
 
 $(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/final.odb $(SCRIPTS)/abstract_lef.tcl
 	$(openroad_run) $(SCRIPTS)/abstract_lef.tcl > $(@D)/abstract_lef.log 2>&1 || (tail -20 $(@D)/abstract_lef.log; exit 1)

@@ -32,6 +32,7 @@ step docs python3 scripts/check_docs.py doc/*.rst README.rst
 step unit_partition python3 tests/unit/partition/run_partition_test.py --threads 2
 step unit_estimator python3 tests/unit/estimator/run.py
 step unit_control bash tests/unit/control/run.sh
+step unit_view bash tests/unit/view/run.sh
 
 # Sign-off of RTL and bench, with coverage and mutants, at both levels
 step signoff_partition signoff run signoff/subcarrier_eq.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_subcarrier_eq

@@ -21,5 +21,12 @@ read_sdc $::env(OUT_DIR)/views.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(OUT_DIR)/final.spef
 report_checks -path_delay min_max -format end > $::env(OUT_DIR)/reports/view_$::env(VIEW_CORNER).rpt
-write_timing_model -library_name $::env(LEVEL)_$::env(VIEW_CORNER) -cell_name $::env(LEVEL) \
-    $::env(OUT_DIR)/$::env(LEVEL)_$::env(VIEW_CORNER).lib
+set name $::env(LEVEL)_$::env(VIEW_CORNER)
+
+# Models at several clock slews, joined, with the derates in their checks
+set view_derate $::env(VIEW_DERATE)
+set view_slews $::env(VIEW_CLOCK_SLEWS)
+set view_cell $::env(LEVEL)
+set view_out $::env(OUT_DIR)/$name.lib
+set view_report $::env(OUT_DIR)/reports/view_$::env(VIEW_CORNER)_derate.rpt
+source flow/scripts/view_join.tcl
