@@ -45,16 +45,29 @@ proc input_slacks {inputs} {
 # path inside: the slack without them less the slack with them.
 set slews $view_slews
 set files {}
-set shifts {}
 foreach slew $slews {
-    unset_timing_derate
     set_input_transition $slew [get_ports $clock_ports]
     set file [file rootname $view_out].slew$slew.lib
     write_timing_model -library_name [file rootname [file tail $view_out]] -cell_name $view_cell $file
     lappend files $file
+}
+
+# Inputs without an input delay, such as the mode pins, get one for the shifts alone
+set clock [lindex [all_clocks] 0]
+foreach port $inputs {
+    if {[llength [find_timing_paths -from $port -path_delay min_max]] == 0} {
+        set_input_delay 0 -clock $clock $port
+        puts "timing_view: [get_full_name $port] timed from 0 ps for its derate shift"
+    }
+}
+set shifts {}
+foreach slew $slews {
+    unset_timing_derate
+    set_input_transition $slew [get_ports $clock_ports]
     set plain [input_slacks $inputs]
     source $view_derate
     set derated [input_slacks $inputs]
+    unset_timing_derate
     set shift [dict create]
     dict for {pin by_rf} $plain {
         dict for {rf by_delay} $by_rf {
