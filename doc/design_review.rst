@@ -499,15 +499,16 @@ the flow.
        FF from its timing views.
      - Flat timing across the hierarchy at SS and FF for ``u_sc0`` and
        ``u_sc2``, pin latency of each partition per corner
-     - open: on the clean build's layout (``final-top-5``) flat hold misses
-       by 8.1 ps at FF in both modes on inputs of ``u_sc3`` from
-       ``u_channel3`` after the finish stage's flat hold swaps
-       (``flat-sta-8``); setup is met (+1.8 ps). The earlier
-       ``final-top-4`` met it (+2.3 ps, ``flat-sta-7``), and before any
-       swap it missed by 12.2 ps (``flat-sta-6``): the chain to ``u_sc3``'s clock pin
-       ends on a 30 fF wire, and the partition's view, written behind an
-       ideal clock edge, does not show the 97 ps that its root buffer then
-       takes
+     - closed for flat timing: with the partition's views joined over the
+       clock slew and the derates folded into their checks, the top's
+       repair sees the partitions' inputs as flat timing does, and flat
+       timing passes at SS and FF in both modes (``flat-sta-9``: hold
+       +9.8 ps in ``func`` and +8.5 ps in ``shift`` at FF, no finish-stage
+       hold swap). Before, the views' ideal clock edge hid the 97 ps that
+       ``u_sc3``'s root buffer takes behind its chain's 30 fF last wire
+       (``flat-sta-8``: -8.1 ps). The top's own sign-off still misses hold
+       at FF in ``shift`` by 2.0 ps on three ``scan_in`` inputs of
+       ``u_sc3`` (``signoff-top-12``)
    * - C13
      - The tap banks' view is one typical view (0.7 V, 25 C) with 218 ps
        clock to output and 50 ps setup and hold on every input at every

@@ -445,20 +445,82 @@ ending 3 um from its clock pin) raised the tree's target latency from
 568.0 to 615.8 ps, with ``u_sc3``'s chain at 6 stages; it is not taken as
 it stands.
 
+Timing views over the clock slew (``make-signoff-6``)
+-----------------------------------------------------
+
+The partition's views were the cause of the flat hold miss. On a small
+block behind a slow clock edge (``view-test-1``), the plain
+``write_timing_model`` view read hold at the block's input 11.8 ps better
+than flat timing: it is written for an ideal edge at the clock port, with
+scalar checks, so the top never sees how the slow edge at the end of
+``u_sc3``'s chain slows the partition's root buffer, and it leaves the
+derates out, which the top then applies only to the view's delay arcs.
+``view_join.tcl`` now writes the model at five clock slews (0 to 200 ps),
+joins the arcs from the clock into tables over the clock pin's transition,
+and moves each input's checks by what the derates cost inside; the test's
+joined view reads within 3.3 ps of flat (``doc/flow.rst``, *Detailed
+route, fill and views*). On the release partition (``views-part-1``) the
+hold arc of ``pbus_wdata[23]`` at FF went from 83.1 ps to 93.0, 99.0 and
+102.8 ps at 0, 50 and 100 ps of clock slew.
+
+``make-signoff-6`` ran ``make signoff`` at d29690d in a clean clone (the
+partition's stages from 56da7c5, whose files are the same; 10 threads).
+The partition came out as ``route-7`` at every stage (``route-8``) and
+passes (``signoff-part-9``, the same figures as ``signoff-part-8``). The
+top's second repair stage now saw the partitions' inputs as flat timing
+does, and flat timing passes in every mode at both corners
+(``flat-sta-9``)::
+
+   flat-sta: PASS func ss: setup WNS 10.9 TNS 0.0, hold WNS 27.2 TNS 0.0 ps, 0 unannotated, propagated clocks
+   flat-sta: PASS func ff: setup WNS 72.4 TNS 0.0, hold WNS 9.8 TNS 0.0 ps, 0 unannotated, propagated clocks
+   flat-sta: PASS shift ss: setup WNS 1329.3 TNS 0.0, hold WNS 27.2 TNS 0.0 ps, 0 unannotated, propagated clocks
+   flat-sta: PASS shift ff: setup WNS 2598.9 TNS 0.0, hold WNS 8.5 TNS 0.0 ps, 0 unannotated, propagated clocks
+
+The finish stage's flat hold step found nothing under 5 ps (+9.8 ps in
+``func``, +8.5 ps in ``shift``, no swap), where ``final-top-5`` needed 133
+swaps and ended at -8.1 ps. The top's own sign-off (``signoff-top-12``)
+fails on three items, each new in this layout:
+
+- Output setup at SS, -18.8 ps on ``sym_data[114]`` (one of 209
+  endpoints). Its port buffer sits beside its register in ``u_channel2``,
+  278 um east and 82 um south of the pin on the west edge, and drives
+  73.4 fF of wire: 365 ps of wire delay at SS, after the second repair
+  stage routed the level again. The finish stage's view step took the
+  register and its inverter to SLVT (-42.0 to -19.0 ps in the flow's
+  reading) and then had no top cell left. Swapping the last buffers of the
+  group's chain (``port_5_2_clkbuf_*``) to SLVT, while the group's
+  earliest register stays within 40 ps of the mean arrival, reached
+  -8.7 ps (``whatif-port-1``), so a clock swap alone does not close it.
+  The remedy at the cause is a repeater on the west edge's long output
+  nets, planned before the route.
+- Hold at FF in ``shift``, -2.0 ps on ``scan_in[4]``, ``scan_in[0]`` and
+  ``scan_in[2]`` into ``u_sc3`` (three endpoints, TNS -3.1 ps). The views
+  now show these pins' hold to the top, and flat timing reads +8.5 ps
+  there. The finish stage's setup steps took the input buffers on these
+  paths to SLVT for setup at SS, and its hold checks after them time the
+  chip flat only. The same hold step on the top with the views, before
+  the setup swaps, read +4.8 ps and slowed one hold buffer
+  (``whatif-hold-1``); the check after the setup swaps also has to time
+  the top with the views.
+- One M3 corner-to-corner spacing (20 nm, rule M3.S.6) between
+  ``net1054`` and ``net809`` at (105.44, 135.06) um, found by both the
+  routing and the DRC checks and not reported by the router. The next
+  step lists the two nets in ``flow/reroute/aarhus_eq.txt`` for the finish
+  stage to route again, as was done for the partition's two nets.
+
+The record check fails with the slack (-18.8 ps against the recorded
++10.0 ps). Scan shift, four-state, final-netlist BIST, hand-off and
+targets ran in the same run (``runs.csv``).
+
 What is open
 ------------
 
-``make-signoff-5`` gives SIGNOFF PASS at both levels from an empty build
-folder (``signoff-part-8``, ``signoff-top-11``), but flat hold at FF
-misses by 8.1 ps on inputs of ``u_sc3`` (``flat-sta-8``, listed in
-``signoff/pending``), so the clean run does not pass every own script and
-release 1.0 is not tagged. ``final-top-4`` (``signoff-top-10``,
-``flat-sta-7``) passed everything, but make no longer builds it (above).
-Three attempts at flat hold into ``u_sc3`` are recorded: the view's
-ideal clock edge found as the cause (``flat-sta-6``, ``whatif-flat-1``),
-flat hold swaps in the finish stage (``final-top-4``: +2.3 ps;
-``final-top-5``: -8.1 ps), and a chain ending beside each clock pin
-(``cts-trial-1``, target latency +48 ps). What remains is a clock tree
-that ends each partition's chain beside its pin without lengthening the
-tree, or flat hold repair with buffers in the second repair stage, and a
-new top build.
+At d29690d, ``make signoff`` passes the partition (``signoff-part-9``)
+and flat timing in every mode and corner (``flat-sta-9``), but not the
+top's sign-off (``signoff-top-12``: output setup -18.8 ps on
+``sym_data[114]``, hold -2.0 ps at FF in ``shift`` into ``u_sc3``, one M3
+corner spacing). Each stands in ``signoff/pending`` with its cause and
+next step above. ``make-signoff-5``, at 48d56cd with the plain views,
+passed both levels' sign-off and failed flat hold by 8.1 ps: the views
+hid that miss from the top, and the joined views move it to where the
+flow repairs it. Release 1.0 is not tagged.

@@ -1,6 +1,39 @@
 Flat timing across the hierarchy
 ================================
 
+Joined views (``flat-sta-9``)
+-----------------------------
+
+The ``flat_timing`` step of ``make-signoff-6`` (d29690d) on the final
+netlists and SPEFs of ``route-8`` (four times) and ``final-top-6``, whose
+top was repaired on the partition's views joined over the clock slew.
+Every session passes and every loaded net is annotated, in 9 min 23 s. The
+finish stage's flat hold step swapped nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +10.9 ps
+     - +27.2 ps
+   * - ``func``
+     - FF
+     - +72.4 ps
+     - +9.8 ps
+   * - ``shift``
+     - SS
+     - +1,329.3 ps
+     - +27.2 ps
+   * - ``shift``
+     - FF
+     - +2,598.9 ps
+     - +8.5 ps
+
 Clean release build (``flat-sta-8``)
 ------------------------------------
 

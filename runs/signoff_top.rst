@@ -1,6 +1,65 @@
 Top sign-off
 ============
 
+Joined views (``signoff-top-12``, ``final-top-6``)
+--------------------------------------------------
+
+``make-signoff-6`` (d29690d, a clean clone, 10 threads) ran
+``signoff run signoff/aarhus_eq.toml -j 10`` on ``final-top-6``, built on
+the partition's views joined over the clock slew: SIGNOFF FAIL, 26 checks
+pass, in 28 min. The causes are in the closure record, *Timing views over
+the clock slew*. Flat timing passes on the same layout (``flat-sta-9``).
+
+::
+
+    FAIL  slack        34 of 36 items passed, 76 s
+            fail output_setup/func/SS: -0.018779 ns (at least 0), u_channel2.u_sym.stage[74]$_DFF_P_/QN to sym_data[114]; 1 of 209 endpoints miss, by 0.01878 ns in all
+            fail hold/shift/FF: -0.00196 ns (at least 0), scan_in[4] to u_sc3/scan_in[4]; 3 of 13835 endpoints miss, by 0.003069 ns in all
+    FAIL  routing      5 of 6 items passed, 640 s
+            fail rules/Corner_Spacing/M3: 1 in build/signoff/aarhus_eq/routing/violations.txt: net1054 and net809 at 105.435 135.063 um
+    FAIL  drc          3 of 4 items passed, 1677 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (105.44, 135.06) in aarhus_eq; stock blocks have none
+    FAIL  record       15 of 16 items passed, 0 s
+            fail setup_slack_ns: -0.018779, recorded as 0.009958 (within 0.0188)
+    SIGNOFF FAIL aarhus_eq (not signed off): 26 passed; failed: routing, drc, slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - -18.8 ps (``sym_data[114]``)
+     - +46.4 ps
+   * - ``func``
+     - TT
+     - +14.5 ps
+     - +32.4 ps
+   * - ``func``
+     - FF
+     - +31.4 ps
+     - +10.4 ps (``u_axi_slave.host_write_data[11]``)
+   * - ``shift``
+     - SS
+     - +1,393.4 ps
+     - +46.4 ps
+   * - ``shift``
+     - TT
+     - +2,181.7 ps
+     - +32.4 ps
+   * - ``shift``
+     - FF
+     - +2,653.9 ps
+     - -2.0 ps (``scan_in[4]`` into ``u_sc3``)
+
+Port skew is 31.7, 19.2 and 16.0 ps at SS, TT and FF over 444 port
+registers (mean 507.1, 380.0 and 307.2 ps), clock slew 48.3 ps at TT, the
+worst data slew 303.7 ps, power 220.3 mW (estimates), and the drop 1.354%
+on VDD and 1.493% on VSS at ``u_sc2``.
+
 Clean release build (``signoff-top-11``, ``final-top-5``)
 ---------------------------------------------------------
 
