@@ -439,12 +439,20 @@ of hold. It first gives the capturing partition's clock chain
 clocks that partition about 8 ps earlier, then slows the top cells left on
 each path by one flavour (SLVT to LVT, LVT to RVT), launching register
 first. The setup steps leave these cells alone, and the hold checks after
-them include the swaps. The cause is the partition's view, written behind
-an ideal clock edge: the top does not see the 96 ps that the partition's
-root buffer takes at FF behind the 30 fF last wire of ``u_sc3``'s chain.
+them include the swaps. The step was added while the partition's views
+were written behind an ideal clock edge, so that the top did not see the
+96 ps that the partition's root buffer takes at FF behind the 30 fF last
+wire of ``u_sc3``'s chain; the views are now joined over the clock slew
+(below).
 On ``final-top-4`` the step swapped both buffers of that chain and 97
 registers of ``u_channel3`` (flat hold at FF -12.2 to +2.3 ps,
-``flat-sta-7``; seven endpoints stay under the 5 ps aim).
+``flat-sta-7``; seven endpoints stay under the 5 ps aim). On
+``final-top-6``, repaired on the joined views below, the step found no
+path under 5 ps (+9.8 ps in ``func``, +8.5 ps in ``shift``). Its hold
+checks after the setup swaps time the chip flat only, so sign-off, which
+times the top with the views, read -2.0 ps in ``shift`` at FF on three
+``scan_in`` inputs of ``u_sc3`` whose input buffers the setup step had
+swapped (``signoff-top-12``).
 
 ``finish.tcl`` fills the empty sites with decap and
 filler cells, joins them to the supplies, and writes ``final.odb``,
@@ -483,7 +491,9 @@ block's input within 2 ps of flat timing with the joined view, where the
 single model was 11.8 ps optimistic. The
 shifts go to ``reports/view_CORNER_derate.rpt``. The clock tree path arcs
 stay those of the ideal edge, which ``cts_top.tcl`` reads as the
-partition's insertion delay.
+partition's insertion delay. A partition view takes about 4 minutes a
+corner; the top's hand-off views, with 1,160 check arcs, about 13
+(``handoff-5``).
 
 You can draw the clock buffers of ``cts.odb`` and the routing usage of
 ``groute.odb`` with ``flow/scripts/stage_picture.py``, as the run records do::

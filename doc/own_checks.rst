@@ -420,8 +420,11 @@ What is left out
 - Flat timing writes ``check_setup.rpt`` but does not judge it. In
   ``flat-sta-3`` it lists only the other mode's clock input without an
   input delay.
-- No session passes on the current layout, so the unannotated case also
-  fails on hold, and its line names both reasons.
+- The unannotated case first ran on a layout where no session passed
+  (``flat-sta-case-1``), so it also failed on hold and its line named both
+  reasons. On ``final-top-6``, where every session passes, it fails on the
+  unannotated driver alone (``flat-sta-case-2``: ``1 unannotated ...
+  (failed on unannotated drivers)``, hold +9.8 ps).
 - The four-state check asks each handshake output for one high cycle
   only. With ``s_axi_awready`` tied low, ``s_axi_bvalid`` still rose in 34
   window cycles, so that case is caught by the write not being accepted.

@@ -7,6 +7,9 @@ netlist in all four copies, so that the ten macros are tested through the
 routed logic of both levels. Signoff's gate simulation of the top takes the
 partitions from their RTL and does not show this.
 
+In ``make-signoff-6`` (``bist-final-6``, on ``final-top-6`` with
+``route-8`` inside) both cases pass in 9 minutes.
+
 The script ``checks/bist_final.py`` writes the cell models from the kit's
 slow-corner Liberty functions (as the scan and reset checks do, with empty
 tap, fill and decap cells), takes the macro models from ``tb/models`` and

@@ -500,8 +500,16 @@ fails on three items, each new in this layout:
   paths to SLVT for setup at SS, and its hold checks after them time the
   chip flat only. The same hold step on the top with the views, before
   the setup swaps, read +4.8 ps and slowed one hold buffer
-  (``whatif-hold-1``); the check after the setup swaps also has to time
-  the top with the views.
+  (``whatif-hold-1``). Taking back the setup swaps that the views' hold
+  check finds under 10 ps (13 of 20, the input buffers and hold buffers
+  of these ``scan_in`` paths) gives +4.8 ps, but flat setup at SS in
+  ``func`` then reads -28.5 ps and the setup step swaps the same 13 cells
+  again (``whatif-hold-2``): the same cells carry the paths' setup in
+  ``func`` and their hold in ``shift``. In ``func`` a ``scan_in`` value is
+  never captured, since ``scan_en`` is 0, so the next step is to stop
+  timing ``scan_in`` in ``func``, with that reason written beside the
+  exception and an assertion that shows ``scan_en`` low whenever a
+  partition register captures in ``func``, and then take the swaps back.
 - One M3 corner-to-corner spacing (20 nm, rule M3.S.6) between
   ``net1054`` and ``net809`` at (105.44, 135.06) um, found by both the
   routing and the DRC checks and not reported by the router. The next
@@ -509,8 +517,10 @@ fails on three items, each new in this layout:
   stage to route again, as was done for the partition's two nets.
 
 The record check fails with the slack (-18.8 ps against the recorded
-+10.0 ps). Scan shift, four-state, final-netlist BIST, hand-off and
-targets ran in the same run (``runs.csv``).
++10.0 ps). Scan shift and four-state at both levels, final-netlist
+BIST, the hand-off views (``handoff-5``) and the targets (``targets-6``)
+pass in the same run; ``make signoff`` ends with 10 steps passed and
+``signoff_top`` failed.
 
 What is open
 ------------

@@ -1,6 +1,17 @@
 Hand-off views
 ==============
 
+Joined views (``handoff-5``)
+----------------------------
+
+``make signoff``'s hand-off step in ``make-signoff-6`` built the views of
+``route-8`` and ``final-top-6`` and read them back: ``handoff-check``
+passed with 18 files of 2 levels. Both levels' timing views are now joined
+over five clock slews with the derates in their checks (``doc/flow.rst``);
+the top's three views took about 13 minutes each, and the step 42
+minutes on 2 threads. The top is not signed off in that run
+(``signoff-top-12``), so these views are not a release.
+
 Release layout (``handoff-2``)
 ------------------------------
 
