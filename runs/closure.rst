@@ -514,7 +514,10 @@ fails on three items, each new in this layout:
   ``net1054`` and ``net809`` at (105.44, 135.06) um, found by both the
   routing and the DRC checks and not reported by the router. The next
   step lists the two nets in ``flow/reroute/aarhus_eq.txt`` for the finish
-  stage to route again, as was done for the partition's two nets.
+  stage to route again, as was done for the partition's two nets. A
+  first try on ``final-top-6`` stopped with DRT-1231 on a pin of a net
+  that was not touched (``whatif-reroute-1``), so that stage also has to
+  take off the wires of such nets at the top.
 
 The record check fails with the slack (-18.8 ps against the recorded
 +10.0 ps). Scan shift and four-state at both levels, final-netlist
