@@ -172,6 +172,19 @@ it (``repair_tie_fanout``), the top's inputs get port buffers
 ``repair_timing`` repairs setup at the placement estimate, and the cells
 are legalized.
 
+At the top, ``port_registers.tcl`` then moves each output's register, with
+the buffers and inverters between it and the pin, next to its pin when the
+placer left it more than 50 um away. A symbol pipeline is a chain of
+two-pin nets, so the placer gains nothing by moving its last stage toward
+the pin: on ``final-top-6`` slice 2's forty output registers stayed beside
+``u_sc2``, 350 um from their pins on the spine, and ``sym_data[114]``
+missed output setup by 18.8 ps behind 365 ps of wire (``signoff-top-12``).
+Moved, the long wire lies between the two pipeline stages, where a whole
+cycle and ``repair_design``'s repeaters serve it. On ``final-top-7`` the
+script moved 62 registers and 168 cells (52 ``sym_data`` bits, ``sym_valid``,
+``smp_ready`` and the eight ``scan_out`` lockup latches), and placement
+read -7.1 ps of setup where ``final-top-6`` read -35.8 ps.
+
 ``repair_design`` leaves alone a net that a port drives and a net held by
 case analysis, and ``scan_en`` is both. The script therefore puts a buffer
 (``scan_en_root``) behind the port and lifts the case analysis on
@@ -386,6 +399,10 @@ The list goes to ``reports/eco2_ss_func_pin_edges.rpt``.
 ``finish.tcl`` first routes again the nets that ``flow/reroute/LEVEL.txt``
 lists, each with its reason: wires that break a rule which the detailed
 router's last pass did not report, as sign-off's routing check found.
+At the top the router can stop on a pin of a net that was not touched,
+with no access point (DRT-1231, ``whatif-reroute-1``); the script then
+takes that net's wires off too, reads the pin from the router's log, and
+routes again, up to five times.
 
 During the clock tree and global route stages, where both corners are
 loaded, hold on paths to and from ``axi_clk`` is not repaired
@@ -449,10 +466,17 @@ registers of ``u_channel3`` (flat hold at FF -12.2 to +2.3 ps,
 ``flat-sta-7``; seven endpoints stay under the 5 ps aim). On
 ``final-top-6``, repaired on the joined views below, the step found no
 path under 5 ps (+9.8 ps in ``func``, +8.5 ps in ``shift``). Its hold
-checks after the setup swaps time the chip flat only, so sign-off, which
+checks after the setup swaps timed the chip flat only, so sign-off, which
 times the top with the views, read -2.0 ps in ``shift`` at FF on three
 ``scan_in`` inputs of ``u_sc3`` whose input buffers the setup step had
-swapped (``signoff-top-12``).
+swapped (``signoff-top-12``). Two changes answer that. The functional SDC
+no longer times ``scan_in`` for setup (*Aarhus-EQ integration notes*,
+section *Port budgets*), so the flat setup step has no reason to swap
+those buffers. And after the flat hold checks the same check runs on the
+top with the views, in ``shift`` and then in ``func`` at FF, and takes
+back each swap with a path under 10 ps of hold there. Run on
+``final-top-6``'s 20 setup swaps, that check took back 13 and read
++4.8 ps in ``shift`` (``whatif-hold-3``, 18 s).
 
 ``finish.tcl`` fills the empty sites with decap and
 filler cells, joins them to the supplies, and writes ``final.odb``,

@@ -134,7 +134,13 @@ constraints by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
 
 The budgets on ``core_clk`` and ``axi_clk`` apply in ``func``. In
 ``shift`` every data pin is budgeted at 4 ns on ``scan_clk``, because the
-capture cycles also run on that clock. Both resets are also synchronized
+capture cycles also run on that clock. In ``func``, ``scan_in`` keeps its
+hold check but has no setup check (``set_false_path -setup``): it reaches
+only the scan inputs of ``u_sc3``'s first chain flops, which take it only
+while ``scan_en`` is 1. The bench toggles ``scan_in`` in every cycle of
+every functional case and fails when ``scan_en`` is not 0 outside test
+mode. The Liberty views keep the ``scan_in`` setup arcs, since they leave
+``scan_en`` free. Both resets are also synchronized
 inside. ``test_mode`` and ``scan_en``
 must be held at 0 in operation. They are distributed
 through buffers only, so the chip must give them a clean static level.

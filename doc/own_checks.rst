@@ -371,6 +371,13 @@ the bad ones were derived.
        quarter (``tests/cases/floorplan_final_bad.py``)
      - northeast quarter: 1 found, ``quarter_probe``
      - ``floorplan-final-case-1``
+   * - bench assertion on ``scan_en`` (``tb/aarhus_eq_tb.sv``)
+     - none
+     - a copy of the bench that starts with ``scan_en`` at 1, built with
+       the bench's own Verilator command line, case ``align``
+     - ``BENCH FAIL align cycle -25: scan_en is 1 in functional
+       operation``
+     - ``bench-scan-en-1``
    * - ``flow/scripts/sdc_check.tcl``
      - ``check-sdc-case`` of ``flow/flow.mk``
      - ``tests/cases/sdc_bad.sdc``

@@ -238,8 +238,10 @@ place: place-$(PART) place-$(TOP)
 place-$(PART): $(PART_DIR)/place.odb
 place-$(TOP): $(TOP_DIR)/place.odb
 
+$(PART_DIR)/%: PLACE_TOP_FILES =
+$(TOP_DIR)/%: PLACE_TOP_FILES = $(SCRIPTS)/port_registers.tcl
 $(BUILD)/%/place.stamp: $(BUILD)/%/pdn.odb FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(PLACE_DENSITY) $(SIGNAL_LAYERS)" $(@D)/pdn.odb $(VIEW_FILES) flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/scan.py \
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(PLACE_DENSITY) $(SIGNAL_LAYERS)" $(@D)/pdn.odb $(VIEW_FILES) $(PLACE_TOP_FILES) flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/scan.py \
 	  $(SCRIPTS)/place.tcl $(SCRIPTS)/place_detail.tcl $(SCRIPTS)/kit.tcl $(SCRIPTS)/check_log.py \
 	  $(SCRIPTS)/path_modules.py $(SCRIPTS)/layer_rc.tcl $(SCRIPTS)/ideal_clock_model.py $(SCAN_THREAD)
 
@@ -247,6 +249,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	@echo "place: $(LEVEL)"
 	$(python_run) $(SCRIPTS)/scan.py swap $(@D)/pdn.odb $(@D)/swap.odb 2>&1 | tee $(@D)/scan_swap.log; test $${PIPESTATUS[0]} -eq 0
 	$(openroad_run) $(SCRIPTS)/place.tcl 2>&1 | tee $(@D)/place_global.log; test $${PIPESTATUS[0]} -eq 0
+	if [ $(LEVEL) = $(TOP) ]; then $(openroad_run) $(SCRIPTS)/port_registers.tcl 2>&1 | tee $(@D)/port_registers.log; test $${PIPESTATUS[0]} -eq 0; fi
 	$(python_run) $(SCRIPTS)/scan.py stitch $(@D)/global.odb $(@D)/stitch.odb 2>&1 | tee $(@D)/scan_stitch.log; test $${PIPESTATUS[0]} -eq 0
 	if [ -n "$(SCAN_THREAD)" ]; then $(python_run) $(SCAN_THREAD) $(@D)/stitch.odb $(@D)/stitch.odb 2>&1 | tee $(@D)/scan_thread.log; test $${PIPESTATUS[0]} -eq 0; fi
 	$(openroad_run) $(SCRIPTS)/place_detail.tcl 2>&1 | tee $(@D)/place_detail.log; test $${PIPESTATUS[0]} -eq 0
@@ -354,7 +357,7 @@ $(PART_DIR)/finish.stamp: $(PART_DIR)/eco.odb FORCE
 	  flow/reroute/$(LEVEL).txt flow/constraints/$(LEVEL).func.sdc
 
 $(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco2.odb $(PART_DIR)/final.v $(PART_DIR)/final.spef FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(SWAP_MARGINS)" $(@D)/eco2.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl \
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SWAP_MARGINS)" $(@D)/eco2.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl \
 	  $(SCRIPTS)/reroute.tcl flow/constraints/$(LEVEL).func.sdc flow/constraints/$(LEVEL).shift.sdc $(SCRIPTS)/flat_netlist.tcl \
 	  $(SCRIPTS)/flat_read.tcl $(SCRIPTS)/setup_swap.tcl $(PART_DIR)/final.v $(PART_DIR)/final.spef
 
@@ -367,7 +370,8 @@ $(PART_DIR)/final.odb: $(PART_DIR)/finish.stamp
 # The top's hold swaps are chosen on the flat chip, with the partition's final netlist and
 # parasitics under each copy, at FF in func and then in shift. Its setup swaps are chosen flat at
 # SS in func, then on the top with the partition's views, which judges the ports as sign-off does,
-# and checked for hold on the flat chip at FF in both modes. finish.tcl applies both lists from
+# and checked for hold at FF in both modes, on the flat chip and then on the top with the views,
+# since each reading misses paths that the other sees (run signoff-top-12). finish.tcl applies both lists from
 # slew_swap.txt with the slew swaps.
 SWAP_MARGINS := SWAP_SETUP_MARGIN=10 SWAP_HOLD_MARGIN=10 SWAP_FLAT_HOLD_MARGIN=5
 swap_run = $(SWAP_MARGINS) PART_NETLIST=$(PART_DIR)/final.v PART_SPEF=$(PART_DIR)/final.spef \
@@ -389,10 +393,16 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/finish.stamp
 	  SWAP_OUT=$(@D)/setup_swap_top.txt $(swap_run) > $(@D)/setup_swap_top.log 2>&1 || (grep -v ^Warning $(@D)/setup_swap_top.log | tail -20; exit 1)
 	SWAP_STEP=hold MODE=shift CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_shift HOLD_SWAPS=$(@D)/hold_swap.txt SWAP_IN=$(@D)/setup_swap_top.txt SWAP_OUT=$(@D)/setup_swap_ff_shift.txt $(swap_run) \
 	  > $(@D)/setup_swap_ff_shift.log 2>&1 || (grep -v ^Warning $(@D)/setup_swap_ff_shift.log | tail -20; exit 1)
-	SWAP_STEP=hold MODE=func CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_func HOLD_SWAPS=$(@D)/hold_swap.txt SWAP_IN=$(@D)/setup_swap_ff_shift.txt SWAP_OUT=$(@D)/setup_swap.txt $(swap_run) \
+	SWAP_STEP=hold MODE=func CORNER=ff OUT_DIR=$(@D)/setup_swap_ff_func HOLD_SWAPS=$(@D)/hold_swap.txt SWAP_IN=$(@D)/setup_swap_ff_shift.txt SWAP_OUT=$(@D)/setup_swap_ff_func.txt $(swap_run) \
 	  > $(@D)/setup_swap_ff_func.log 2>&1 || (grep -v ^Warning $(@D)/setup_swap_ff_func.log | tail -20; exit 1)
+	SWAP_STEP=hold SWAP_VIEW=top TOP_MACRO_LIBS="$(MACRO_LIBS_FF)" MODE=shift CORNER=ff OUT_DIR=$(@D)/setup_swap_top_ff_shift HOLD_SWAPS=$(@D)/hold_swap.txt \
+	  SWAP_IN=$(@D)/setup_swap_ff_func.txt SWAP_OUT=$(@D)/setup_swap_top_ff_shift.txt $(swap_run) > $(@D)/setup_swap_top_ff_shift.log 2>&1 \
+	  || (grep -v ^Warning $(@D)/setup_swap_top_ff_shift.log | tail -20; exit 1)
+	SWAP_STEP=hold SWAP_VIEW=top TOP_MACRO_LIBS="$(MACRO_LIBS_FF)" MODE=func CORNER=ff OUT_DIR=$(@D)/setup_swap_top_ff_func HOLD_SWAPS=$(@D)/hold_swap.txt \
+	  SWAP_IN=$(@D)/setup_swap_top_ff_shift.txt SWAP_OUT=$(@D)/setup_swap.txt $(swap_run) > $(@D)/setup_swap_top_ff_func.log 2>&1 \
+	  || (grep -v ^Warning $(@D)/setup_swap_top_ff_func.log | tail -20; exit 1)
 	@grep -h "^setup_swap: .* WNS" $(@D)/hold_swap_func.log $(@D)/hold_swap_shift.log $(@D)/setup_swap_ss.log $(@D)/setup_swap_top.log \
-	  $(@D)/setup_swap_ff_shift.log $(@D)/setup_swap_ff_func.log
+	  $(@D)/setup_swap_ff_shift.log $(@D)/setup_swap_ff_func.log $(@D)/setup_swap_top_ff_shift.log $(@D)/setup_swap_top_ff_func.log
 	cat $(@D)/setup_swap.txt $(@D)/hold_swap.txt >> $(@D)/slew_swap.txt
 	$(openroad_run) $(SCRIPTS)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -11,8 +11,9 @@ $(TOP_DIR)/%: export MACRO_LIBS_TT := $(RAM_LIB) $(PART_DIR)/$(PART)_tt.lib
 # Views of the top, one corner a session
 views-$(TOP): $(foreach corner,ss tt ff,$(TOP_DIR)/$(TOP)_$(corner).lib) $(TOP_DIR)/$(TOP).lef
 
+# The views leave scan_en free, so they keep the scan_in setup arcs that func alone drops.
 $(TOP_DIR)/views.sdc: flow/constraints/$(TOP).func.sdc
-	grep -v -e set_driving_cell -e set_case_analysis -e set_timing_derate $< > $@
+	grep -v -e set_driving_cell -e set_case_analysis -e set_timing_derate -e set_false_path $< > $@
 
 $(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/views.sdc $(TOP_DIR)/views_derate.sdc \
                          $(SCRIPTS)/timing_view.tcl $(SCRIPTS)/view_join.tcl $(PART_DIR)/$(PART)_%.lib $(RAM_LIB)

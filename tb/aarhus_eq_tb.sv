@@ -188,6 +188,21 @@ module aarhus_eq_tb;
     end
   end
 
+  // Scan data toggles in every core cycle
+  // The functional SDC times scan_in for hold only: with scan_en low no
+  // register takes it, which the model comparison shows while it toggles.
+  logic [31:0] scan_state = 32'h1F12_3BB5;
+  always @(posedge core_clk) begin
+    if (!test_mode && scan_en !== 1'b0) begin
+      fail($sformatf("scan_en is %b in functional operation", scan_en));
+    end
+    #(period_ns * 0.25);
+    scan_state = scan_state ^ (scan_state << 13);
+    scan_state = scan_state ^ (scan_state >> 17);
+    scan_state = scan_state ^ (scan_state << 5);
+    scan_in = scan_state[7:0];
+  end
+
   // Points in each core cycle where the bench drives and samples
   task automatic to_drive_point();
     @(posedge core_clk);

@@ -70,5 +70,9 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # Scan data
 set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# scan_in reaches only the scan inputs of u_sc3's first chain flops, which no register captures
+# while scan_en is 0, so its setup is timed in shift alone; its hold stays timed here. The bench
+# holds scan_en low whenever test_mode is low and toggles scan_in every cycle (tb/aarhus_eq_tb.sv).
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

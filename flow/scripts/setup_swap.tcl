@@ -6,8 +6,8 @@
 # flat-sta-4). SWAP_STEP=setup times the chip at SS in func and swaps top cells on each path
 # under SWAP_SETUP_MARGIN to SLVT, the slowest cell first, one a path and round. SWAP_STEP=hold
 # times it at FF in MODE and takes back each swap whose cell has a path under SWAP_HOLD_MARGIN of
-# hold. The SLVT flavour has the same outline and pins, so the routing stands, and finish.tcl
-# applies the list from slew_swap.txt. SWAP_STEP=flathold chooses hold swaps on the flat chip at FF
+# hold, flat or on the top with the views. The SLVT flavour has the same outline and pins, so the
+# routing stands, and finish.tcl applies the list from slew_swap.txt. SWAP_STEP=flathold chooses hold swaps on the flat chip at FF
 # (see there); the later steps keep them (HOLD_SWAPS).
 
 # Read the chip flat, or the top with the partition's views (SWAP_VIEW=top), which is how sign-off
@@ -20,7 +20,12 @@ if {[info exists ::env(SWAP_VIEW)] && $::env(SWAP_VIEW) eq "top"} {
     set out $::env(OUT_DIR)
     file mkdir $out
     puts "setup_swap: top with the partition's views, $mode at $corner"
-    foreach lib [concat $::env(LIB_FILES) $::env(TOP_MACRO_LIBS)] {
+    switch $corner {
+        ss { set libs $::env(LIB_FILES) }
+        ff { set libs $::env(FAST_LIB_FILES) }
+        default { error "setup_swap: corner $corner is neither ss nor ff" }
+    }
+    foreach lib [concat $libs $::env(TOP_MACRO_LIBS)] {
         read_liberty $lib
     }
     read_verilog $::env(TOP_NETLIST)
