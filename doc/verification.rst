@@ -80,7 +80,11 @@ a valid in the same cycle are seen correctly. ``WSTRB``, and the address
 and data buses while their valid is low, carry noise from the bench's own
 random source, as do ``smp_data`` and ``tone_data`` outside a segment.
 
-``scan_clk`` runs at 10 ns in every run, and ``scan_en`` stays at 0. A
+``scan_clk`` runs at 10 ns in every run, and ``scan_en`` stays at 0.
+``scan_in`` takes a new value from a source of its own in every core
+cycle, and the bench fails when ``scan_en`` is not 0 at a core edge outside
+test mode: the functional SDC times ``scan_in`` for hold only, and the
+comparison with the model shows that no register takes it. A
 command holds ``test_mode`` high for a given number of ``scan_clk``
 periods. The bench raises and lowers it only in a cycle in which both
 clocks are low, so the clock mux never makes a partial pulse.
