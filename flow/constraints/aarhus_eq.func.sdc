@@ -71,13 +71,14 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 set_input_delay {*}$core -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 # Scan paths
-# scan_in reaches only the scan inputs of u_sc3's first chain flops, and the lockup latches drive
-# only the next partition's scan_in pins or the scan inputs of the top's first chain flops. No
-# register takes these while scan_en is 0, so their setup is timed in shift alone, and their hold stays
-# timed here. The bench holds scan_en low whenever test_mode is low and toggles scan_in every cycle
-# (tb/aarhus_eq_tb.sv). The latches open on the falling edge, so in func their paths had half a
-# cycle, which the hold buffers for shift overran (flat -30.8 ps into u_sc2, final-top-7).
+# No register takes a scan path while scan_en is 0, so these have no setup check in func and are
+# timed for setup in shift; their hold stays timed here. The bench holds scan_en low whenever
+# test_mode is low and toggles scan_in in every cycle (tb/aarhus_eq_tb.sv).
+# scan_in reaches only the scan inputs of u_sc3's first chain flops.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+# The lockup latches drive only the next partition's scan_in pins and the scan inputs of the top's
+# first chain flops. They open on the falling edge, so in func their paths had half a cycle, which
+# the hold buffers for shift overran (flat -30.8 ps into u_sc2, final-top-7).
 set_false_path -setup -from [get_cells {u_scan_lockup_*}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
