@@ -506,9 +506,11 @@ the flow.
        +9.8 ps in ``func`` and +8.5 ps in ``shift`` at FF, no finish-stage
        hold swap). Before, the views' ideal clock edge hid the 97 ps that
        ``u_sc3``'s root buffer takes behind its chain's 30 fF last wire
-       (``flat-sta-8``: -8.1 ps). The top's own sign-off still misses hold
-       at FF in ``shift`` by 2.0 ps on three ``scan_in`` inputs of
-       ``u_sc3`` (``signoff-top-12``)
+       (``flat-sta-8``: -8.1 ps). On ``final-top-8`` flat hold at FF is
+       +6.5 ps in both modes (``flat-sta-10``) and the top's own sign-off
+       +9.4 ps (``signoff-top-14``), after the ``scan_in`` paths lost
+       their setup check in ``func`` and the finish stage gained a hold
+       check on the top with the views
    * - C13
      - The tap banks' view is one typical view (0.7 V, 25 C) with 218 ps
        clock to output and 50 ps setup and hold on every input at every

@@ -31,6 +31,10 @@ for the top, the counts at which their layouts were closed. In
 ``make-signoff-5`` the top's placement, clock tree, global route, detailed
 route and first repair stage gave the same figures at 10 and at 12
 threads. Outputs are under ``build/``, which is never committed.
+Each stage is stamped by the content of its inputs, not their dates. A
+SPEF carries the time of its extraction (``*DATE``), so a partition that is
+finished again with the same layout still makes its views and the top's
+finish stage run again, with the same results.
 The top is built on the routed partition's LEF and timing views. With
 ``TOP_VIEWS=placed`` it takes the placed partition's estimates instead, which
 lets you try the top's placement and tree before the partition is routed.
@@ -55,7 +59,7 @@ lets you try the top's placement and tree before the partition is routed.
      - ``pdn.odb``
      - Power grid, bump feed points (top) and the grid's connectivity check
    * - place
-     - ``scan.py``, ``place.tcl``, ``place_detail.tcl``
+     - ``scan.py``, ``place.tcl``, ``port_registers.tcl`` (top), ``place_detail.tcl``
      - ``place.odb``
      - Scan flop swap, global placement, chain stitching, repair,
        legalization and placed timing
@@ -180,7 +184,7 @@ the pin: on ``final-top-6`` slice 2's forty output registers stayed beside
 ``u_sc2``, 350 um from their pins on the spine, and ``sym_data[114]``
 missed output setup by 18.8 ps behind 365 ps of wire (``signoff-top-12``).
 Moved, the long wire lies between the two pipeline stages, where a whole
-cycle and ``repair_design``'s repeaters serve it. On ``final-top-7`` the
+cycle and ``repair_design``'s repeaters serve it. On ``final-top-8`` the
 script moved 62 registers and 168 cells (52 ``sym_data`` bits, ``sym_valid``,
 ``smp_ready`` and the eight ``scan_out`` lockup latches), and placement
 read -7.1 ps of setup where ``final-top-6`` read -35.8 ps.

@@ -137,7 +137,10 @@ The budgets on ``core_clk`` and ``axi_clk`` apply in ``func``. In
 capture cycles also run on that clock. In ``func``, ``scan_in`` keeps its
 hold check but has no setup check (``set_false_path -setup``): it reaches
 only the scan inputs of ``u_sc3``'s first chain flops, which take it only
-while ``scan_en`` is 1. The bench toggles ``scan_in`` in every cycle of
+while ``scan_en`` is 1. For the same reason the paths from the lockup
+latches, which open on the falling edge and feed only the next chain's
+scan inputs, have no setup check in ``func``. The bench toggles
+``scan_in`` in every cycle of
 every functional case and fails when ``scan_en`` is not 0 outside test
 mode. The Liberty views keep the ``scan_in`` setup arcs, since they leave
 ``scan_en`` free. Both resets are also synchronized

@@ -525,15 +525,78 @@ BIST, the hand-off views (``handoff-5``) and the targets (``targets-6``)
 pass in the same run; ``make signoff`` ends with 10 steps passed and
 ``signoff_top`` failed.
 
+Output registers and scan-path exceptions (``make-signoff-7``)
+-------------------------------------------------------------
+
+Each of ``signoff-top-12``'s items was taken at its cause.
+
+- ``sym_data[114]``: a symbol pipeline is a chain of two-pin nets, so the
+  placer gains nothing by moving its last stage toward the pin, and slice
+  2's forty output registers had stayed beside ``u_sc2``, 350 um from their
+  pins on the spine. ``flow/scripts/port_registers.tcl`` now moves each
+  output's register, with the buffers and inverters before its pin, next
+  to the pin when global placement left it more than 50 um away (62
+  registers and 168 cells: 52 ``sym_data`` bits, ``sym_valid``,
+  ``smp_ready`` and the eight ``scan_out`` drivers). The long wire then
+  lies between the two pipeline stages, with a whole cycle. Placement read
+  -7.1 ps where ``final-top-6`` read -35.8 ps, and output setup at SS is
+  met with +164 ps at its worst (``scan_out[7]``).
+- Hold at FF in ``shift`` on ``scan_in`` into ``u_sc3``: the functional
+  SDC times ``scan_in`` for hold only, since it reaches only the scan
+  inputs of ``u_sc3``'s first flops, which take it only while ``scan_en``
+  is 1. The bench toggles ``scan_in`` in every cycle and fails when
+  ``scan_en`` is not 0 outside test mode; it passes all 16 cases, and a
+  copy that starts with ``scan_en`` at 1 fails (``bench-scan-en-1``). The
+  finish stage now also checks hold at FF on the top with the views after
+  its flat checks (on ``final-top-6``'s swaps it took back 13 of 20,
+  ``whatif-hold-3``). On the first layout with these changes
+  (``final-top-7``) the flat setup step then read -30.8 ps from the lockup
+  latch ahead of ``u_sc2`` into its first flop: the latches open on the
+  falling edge, so in ``func`` their paths had half a cycle, which
+  ``eco2``'s shift hold buffers overran. Those paths are scan paths too,
+  so the SDC now gives them no setup check in ``func`` either, with the
+  same reason, and ``final-top-8`` was built with both exceptions. Sign-off
+  counts ``scan_in`` as an asynchronous input under such an exception, and
+  ``signoff/aarhus_eq.toml`` lists it under ``[[crossing]]`` with scheme
+  ``other`` and that reason (taken as listed, not verified by the tool).
+- The M3 corner spacing: ``final-top-8``'s routing and DRC checks find
+  none. The finish stage's reroute was also readied for the top, but three
+  what-ifs on ``final-top-6`` (``whatif-reroute-2`` to ``-4``) showed that
+  a detailed route of a few nets among the top's wires stops with
+  DRT-1231 on scan enable pins of nets that were not touched, before and
+  after fill and with the saved access points. A corner spacing at the top
+  would today need a full reroute, as the second repair stage does.
+
+``make-signoff-7`` ran ``make signoff`` at 7574429 in the development
+checkout, whose build folder held the partition's stages (the same files
+as ``make-signoff-6``; the partition's finish stage ran again for its new
+reroute script and gave the same database). The partition passes
+(``signoff-part-10``, the figures of ``signoff-part-9``). The top
+(``final-top-8``, flow 1 h 42 min) passes slack, routing and DRC, and flat
+timing passes in every mode at both corners (``flat-sta-10``)::
+
+   flat-sta: PASS func ss: setup WNS 11.0 TNS 0.0, hold WNS 17.9 TNS 0.0 ps, 0 unannotated, propagated clocks
+   flat-sta: PASS func ff: setup WNS 129.1 TNS 0.0, hold WNS 6.5 TNS 0.0 ps, 0 unannotated, propagated clocks
+   flat-sta: PASS shift ss: setup WNS 1308.8 TNS 0.0, hold WNS 17.9 TNS 0.0 ps, 0 unannotated, propagated clocks
+   flat-sta: PASS shift ff: setup WNS 2583.0 TNS 0.0, hold WNS 6.5 TNS 0.0 ps, 0 unannotated, propagated clocks
+
+The top's sign-off in that run (``signoff-top-13``) failed on three
+things, none of them the layout: the three pending rows that nothing
+failed under any more, the unlisted ``scan_in`` crossing, and the record
+check, whose figures were ``make-signoff-6``'s (5 exceptions and 40
+excepted endpoints against 3 and 0). With the rows removed, the crossing
+listed and the figures recorded by ``signoff run --record``, the same
+layout gives SIGNOFF PASS (``signoff-top-14``: 29 checks passed, the
+record check not applicable while recording).
+
 What is open
 ------------
 
-At d29690d, ``make signoff`` passes the partition (``signoff-part-9``)
-and flat timing in every mode and corner (``flat-sta-9``), but not the
-top's sign-off (``signoff-top-12``: output setup -18.8 ps on
-``sym_data[114]``, hold -2.0 ps at FF in ``shift`` into ``u_sc3``, one M3
-corner spacing). Each stands in ``signoff/pending`` with its cause and
-next step above. ``make-signoff-5``, at 48d56cd with the plain views,
-passed both levels' sign-off and failed flat hold by 8.1 ps: the views
-hid that miss from the top, and the joined views move it to where the
-flow repairs it. Release 1.0 is not tagged.
+At 7574429, ``make signoff`` signs off the partition (``signoff-part-10``)
+and passes flat timing in every mode and corner (``flat-sta-10``); the
+top's layout passes every check, and with the records brought up to date
+the top gives SIGNOFF PASS (``signoff-top-14``). ``signoff/pending`` is
+empty. What the sign-off tool does not verify is listed in the README's
+known misses: the ``scan_in`` crossing of scheme ``other``, taken on its
+reason, and the finish stage's reroute, which cannot serve the top while
+DRT-1231 stops it.

@@ -1,6 +1,41 @@
 Flat timing across the hierarchy
 ================================
 
+Scan-path exceptions (``flat-sta-10``)
+--------------------------------------
+
+The ``flat_timing`` step of ``make-signoff-7`` (7574429) on the final
+netlists and SPEFs of ``route-8`` (four times) and ``final-top-8``, built
+with the output registers beside their pins and with no setup check in
+``func`` from ``scan_in`` and the lockup latches. Every session passes and
+every loaded net is annotated, in 8 min 31 s. The finish stage's flat hold
+step swapped nothing, and its setup steps one buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +11.0 ps (``u_sc3/u_align_control.word[53]`` to
+       ``u_sc3/u_butterfly.product_sum[473]``)
+     - +17.9 ps
+   * - ``func``
+     - FF
+     - +129.1 ps
+     - +6.5 ps (``u_channel3.u_sym.stage[49]`` to ``sym_data[129]``)
+   * - ``shift``
+     - SS
+     - +1,308.8 ps
+     - +17.9 ps
+   * - ``shift``
+     - FF
+     - +2,583.0 ps
+     - +6.5 ps (the same path)
+
 Joined views (``flat-sta-9``)
 -----------------------------
 

@@ -1,6 +1,67 @@
 Top sign-off
 ============
 
+Output registers and scan-path exceptions (``signoff-top-14``, ``final-top-8``)
+-----------------------------------------------------------------------------
+
+``make-signoff-7`` (7574429, 10 threads) ran
+``signoff run signoff/aarhus_eq.toml -j 10`` on ``final-top-8``
+(``signoff-top-13``, 24 min). Slack, routing and DRC pass; it failed only
+on the three pending rows that nothing failed under any more, on the
+``scan_in`` input that the new ``func`` exception makes asynchronous to
+the tool (now listed under ``[[crossing]]``), and on the record, which
+held ``make-signoff-6``'s figures. ``signoff-top-14`` is the same layout
+with the rows removed, the crossing listed and the figures recorded
+(``signoff run signoff/aarhus_eq.toml -j 5 --record``, 44 min beside the
+hand-off views)::
+
+    PASS  crossings    5 of 5 items passed, 92 s
+            note: listed with a reason, and not verified: other/scan_in
+    PASS  slack        36 of 36 items passed, 302 s
+    PASS  clocks       13 of 13 items passed, 455 s
+    PASS  routing      6 of 6 items passed, 596 s
+    PASS  ir           2 of 2 items passed, 605 s
+    PASS  drc          3 of 3 items passed, 2622 s
+    SIGNOFF PASS aarhus_eq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +17.5 ps (``u_sc3/scan_out[6]`` to a lockup latch)
+     - +42.3 ps
+   * - ``func``
+     - TT
+     - +83.1 ps
+     - +31.6 ps
+   * - ``func``
+     - FF
+     - +122.8 ps
+     - +9.4 ps (``u_channel3.u_smp.stage[44]`` to ``u_sc3/smp_in[44]``)
+   * - ``shift``
+     - SS
+     - +1,386.2 ps
+     - +42.3 ps
+   * - ``shift``
+     - TT
+     - +2,177.8 ps
+     - +31.6 ps
+   * - ``shift``
+     - FF
+     - +2,646.2 ps
+     - +9.4 ps (the same path)
+
+Output setup at SS is +164.3 ps at its worst (``scan_out[7]``); the
+symbol outputs have more. Port skew is 37.3, 23.3 and 17.7 ps at SS, TT
+and FF over 445 port registers (mean 507.0, 382.0 and 311.1 ps), clock
+slew 46.0 ps at TT, the worst data slew 297.8 ps, power 220.6 mW
+(estimates), and the drop 1.353% on VDD and 1.491% on VSS at ``u_sc2``.
+
 Joined views (``signoff-top-12``, ``final-top-6``)
 --------------------------------------------------
 

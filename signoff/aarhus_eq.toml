@@ -95,6 +95,14 @@ what = "latch"
 names = ["u_scan_lockup_*"]
 reason = "each chain crosses between the top's and a partition's clock tree through a latch open while the source clock is low, which gives shift half a cycle of hold margin"
 
+# Scan data in func, which the SDC times for hold only
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_sc3.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the scan inputs of u_sc3's first chain flops, which take it only while scan_en is 1; in func scan_en is held at 0, so no register takes it, its setup is timed in shift and its hold in both modes"
+
 # Scan flops and chains come from the layout flow
 [[inserted]]
 hold = { scan_en = 0 }
