@@ -72,11 +72,11 @@ only captures on every second ``core_clk`` edge. This relation rests on the
 alignment window above. The chip's timing should check ``axi_aclk`` at
 this pin as data against ``core_clk``.
 
-The block's clock reaches its port registers 518 ps after ``core_clk``
-at SS, 389 ps at TT and 315 ps at FF on the routed top (their mean in
-``signoff-top-11``; the placement estimate of ``cts-top-28`` was 565 ps at
-SS). Every port register lies within 29 ps of that mean at SS, 22 ps at
-TT and 19 ps at FF, against the 47 ps of port skew that the specification
+The block's clock reaches its port registers 507 ps after ``core_clk``
+at SS, 382 ps at TT and 311 ps at FF on the routed top (their mean in
+``signoff-top-14``; the placement estimate of ``cts-top-28`` was 565 ps at
+SS). Every port register lies within 37 ps of that mean at SS, 23 ps at
+TT and 18 ps at FF, against the 47 ps of port skew that the specification
 allows, so that the chip sees one insertion delay for all ports. The port
 budgets below count from it, as the SDC's propagated clocks do.
 
@@ -225,8 +225,8 @@ Hand-off views
        obstructions on M1 to M7 and the M8 and M9 power straps. The
        northeast quarter holds no obstruction and no pin.
    * - Liberty
-     - timing model of ``aarhus_eq`` in ``func`` at the SS and FF
-       corners
+     - timing model of ``aarhus_eq`` at the SS, TT and FF corners, with
+       the functional and scan arcs
    * - Netlist
      - gate-level Verilog of both levels
    * - SPEF
@@ -242,6 +242,6 @@ driving cells, derates and mode constants, as the partition's are. The LEF
 covers the bounding box, so the chip's placement must allow the dispersion
 compensator to overlap that box in its northeast quarter.
 
-The runs that build the views are recorded in ``runs/``. The partition's
-views are built and read by the top; the top's own LEF and Liberty views
-had not been built when this page was written.
+The runs that build the views are recorded in ``runs/``: the views of
+both levels of the signed-off layout were built and read back in
+``handoff-6`` (``make-signoff-7``).
