@@ -604,8 +604,8 @@ DRT-1231 stops it.
 The release run ``make-signoff-8`` (a clean clone of 1876223, 10 threads)
 signed off the partition again (``signoff-part-11``: setup +4.8 ps at SS,
 hold +14.3 ps at FF) on a detailed route that differs from ``route-8``'s on
-this machine. Its top (``final-top-9``) was in its second repair stage
-when the run had to stop: the first repair stage left FF hold at -4.0 ps
-in ``func`` (``final-top-8``: +6.0 ps), and the second started from
-+3.7 ps. The top's sign-off, flat timing, hand-off views and targets of
+this machine. Its top (``final-top-9``) was in its finish stage when the
+run had to stop: the first repair stage left FF hold at -4.0 ps in
+``func`` (``final-top-8``: +6.0 ps), and the second took it from +3.7 ps
+to +11.2 ps with +122.5 ps of setup (flow extraction). The top's sign-off, flat timing, hand-off views and targets of
 that run have not run, so release 1.0 stands untagged.
