@@ -510,7 +510,10 @@ the flow.
        +6.5 ps in both modes (``flat-sta-10``) and the top's own sign-off
        +9.4 ps (``signoff-top-14``), after the ``scan_in`` paths lost
        their setup check in ``func`` and the finish stage gained a hold
-       check on the top with the views
+       check on the top with the views. On the release layout
+       ``final-top-10`` they are +7.6 ps in ``func`` and +7.3 ps in
+       ``shift`` (``flat-sta-11``), and +14.6 ps in the top's own sign-off
+       (``signoff-top-15``)
    * - C13
      - The tap banks' view is one typical view (0.7 V, 25 C) with 218 ps
        clock to output and 50 ps setup and hold on every input at every

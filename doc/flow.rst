@@ -30,9 +30,11 @@ stages and the partition's finish) run at a pinned thread count, whatever
 for the top, the counts at which their layouts were closed. In
 ``make-signoff-5`` the top's placement, clock tree, global route, detailed
 route and first repair stage gave the same figures at 10 and at 12
-threads. A layout repeats on one machine only: on another machine the
+threads. A layout repeats on one kind of machine only: on one machine the
 partition's detailed route at the same 10 threads gave other wires than
-``route-8`` from the same global route (``route-9`` in ``make-signoff-8``).
+``route-8`` from the same global route (``route-9`` in ``make-signoff-8``),
+while the release run repeated ``route-8`` at every stage (``route-10`` in
+``make-signoff-9``).
 Outputs are under ``build/``, which is never committed.
 Each stage is stamped by the content of its inputs, not their dates. A
 SPEF carries the time of its extraction (``*DATE``), so a partition that is

@@ -72,11 +72,11 @@ only captures on every second ``core_clk`` edge. This relation rests on the
 alignment window above. The chip's timing should check ``axi_aclk`` at
 this pin as data against ``core_clk``.
 
-The block's clock reaches its port registers 507 ps after ``core_clk``
-at SS, 382 ps at TT and 311 ps at FF on the routed top (their mean in
-``signoff-top-14``; the placement estimate of ``cts-top-28`` was 565 ps at
-SS). Every port register lies within 37 ps of that mean at SS, 23 ps at
-TT and 18 ps at FF, against the 47 ps of port skew that the specification
+The block's clock reaches its port registers 504 ps after ``core_clk``
+at SS, 379 ps at TT and 308 ps at FF on the routed top of release 1.0
+(their mean in ``signoff-top-15``; the placement estimate of ``cts-top-28``
+was 565 ps at SS). Every port register lies within 26.0 ps of that mean
+at SS, 18.5 ps at TT and 17.1 ps at FF, against the 47 ps of port skew that the specification
 allows, so that the chip sees one insertion delay for all ports. The port
 budgets below count from it, as the SDC's propagated clocks do.
 
@@ -197,7 +197,8 @@ Pins and bumps
        ``scan_out``
      - 19
 
-The samples of ``u_sc0`` to ``u_sc2`` enter on the south edge under their
+The south and north pins are on M5 and the west pins on M4. The samples
+of ``u_sc0`` to ``u_sc2`` enter on the south edge under their
 partitions, those of ``u_sc3`` under ``u_sc0``, and the tone and ``core_clk``
 enter in the channel between ``u_sc0`` and ``u_sc1``. The symbols of the
 four subcarriers leave along the west edge. No pin lies on the edges of
@@ -209,6 +210,43 @@ a checkerboard. Each rail's M8 and M9 straps run through its bumps, so the
 chip's bump map must place the block's VDD and VSS bumps on that grid, at
 the coordinates given in the floorplan page. The static drop of the block
 is signed off with those bump positions at virus power.
+
+Power and IR drop
+-----------------
+
+The figures below are those of release 1.0. The macros have abstract
+power views (each delay line counts 3 mW and each tap bank 2 mW), so the
+power and the drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at the virus
+     - Drop budget
+     - Drop, VDD / VSS
+     - Run
+   * - ``subcarrier_eq``
+     - 48.31 mW
+     - 0.6%
+     - 0.306% / 0.359%
+     - ``signoff-part-12``
+   * - ``aarhus_eq``
+     - 220.6 mW (197.2 mW of it the four partitions and the tap banks)
+     - 1.8%
+     - 1.353% / 1.491%
+     - ``signoff-top-15``
+   * - both at 1.25 times the virus power
+     -
+     - 3% per rail
+     - 2.07% / 2.31%
+     - ``targets-8``
+
+The drop is shared between the levels: the partition's budget counts
+from its M6 straps, where the top's M7 straps feed it, and the top's
+from the bumps at the positions of the floorplan page. Both analyses are
+static with ideal supplies at those points, so the drop in the package
+and the bumps is the chip's to budget, on top of the block's.
 
 Hand-off views
 --------------
@@ -236,12 +274,16 @@ Hand-off views
 
 ``make -f flow/flow.mk handoff`` builds every view from a clean checkout with
 the installed tools, as described in `the flow page <flow.rst>`__, and
-collects them in ``build/handoff/``. None is committed. The Liberty views
+collects them in ``build/flow/handoff/``. None is committed. The Liberty views
 are written one corner a session from the functional SDC without its
-driving cells, derates and mode constants, as the partition's are. The LEF
+driving cells, derates and mode constants, as the partition's are. Load
+the view of the corner under analysis, one corner a session, and apply
+the chip's own derates and uncertainty to it. The SRAM macros inside
+(the delay lines and the tap banks) have typical-only timing views, so
+every arc that passes through a macro is an estimate at SS and FF. The LEF
 covers the bounding box, so the chip's placement must allow the dispersion
 compensator to overlap that box in its northeast quarter.
 
 The runs that build the views are recorded in ``runs/``: the views of
-both levels of the signed-off layout were built and read back in
-``handoff-6`` (``make-signoff-7``).
+both levels of the release 1.0 layout were built and read back in
+``handoff-7`` (``make-signoff-9``).

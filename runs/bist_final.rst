@@ -7,6 +7,10 @@ netlist in all four copies, so that the ten macros are tested through the
 routed logic of both levels. Signoff's gate simulation of the top takes the
 partitions from their RTL and does not show this.
 
+In ``make-signoff-9`` (``bist-final-8``, on ``final-top-10`` with
+``route-10`` inside, the release 1.0 layout) both cases pass in 10 min
+28 s.
+
 In ``make-signoff-6`` (``bist-final-6``, on ``final-top-6`` with
 ``route-8`` inside) both cases pass in 9 minutes.
 

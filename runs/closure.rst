@@ -592,20 +592,21 @@ record check not applicable while recording).
 What is open
 ------------
 
-At 7574429, ``make signoff`` signs off the partition (``signoff-part-10``)
-and passes flat timing in every mode and corner (``flat-sta-10``); the
-top's layout passes every check, and with the records brought up to date
-the top gives SIGNOFF PASS (``signoff-top-14``). ``signoff/pending`` is
-empty. What the sign-off tool does not verify is listed in the README's
-known misses: the ``scan_in`` crossing of scheme ``other``, taken on its
-reason, and the finish stage's reroute, which cannot serve the top while
-DRT-1231 stops it.
+At 27717e7, ``make signoff`` in a clean clone with an empty build folder
+(``make-signoff-9``, 10 threads, the release 1.0 run) passes every step.
+The partition gives SIGNOFF PASS with the figures of ``signoff-part-10``
+(``signoff-part-12``: setup +11.1 ps at SS, hold +15.1 ps at FF). The top
+(``final-top-10``) gives SIGNOFF PASS with 30 checks and the record
+(``signoff-top-15``: setup +20.0 ps at SS, hold +14.6 ps at FF in
+``shift`` and +17.9 ps in ``func``, port skew 26.0 ps, clock slew 46.1 ps,
+drop 1.353% on VDD and 1.491% on VSS). Flat timing passes in every mode
+and corner (``flat-sta-11``: setup +11.0 ps, hold +7.3 ps at FF).
+``signoff/pending`` is empty. What the sign-off tool does not verify is
+listed in the README's known misses: the ``scan_in`` crossing of scheme
+``other``, taken on its reason, and the finish stage's reroute, which
+cannot serve the top while DRT-1231 stops it.
 
-The release run ``make-signoff-8`` (a clean clone of 1876223, 10 threads)
-signed off the partition again (``signoff-part-11``: setup +4.8 ps at SS,
-hold +14.3 ps at FF) on a detailed route that differs from ``route-8``'s on
-this machine. Its top (``final-top-9``) was in its finish stage when the
-run had to stop: the first repair stage left FF hold at -4.0 ps in
-``func`` (``final-top-8``: +6.0 ps), and the second took it from +3.7 ps
-to +11.2 ps with +122.5 ps of setup (flow extraction). The top's sign-off, flat timing, hand-off views and targets of
-that run have not run, so release 1.0 stands untagged.
+The earlier release run ``make-signoff-8`` (a clean clone of 1876223, the
+same design files, on another machine) signed off the partition on other
+wires (``signoff-part-11``: setup +4.8 ps at SS, hold +14.3 ps at FF) and
+stopped with its session in the top's finish stage (``final-top-9``).

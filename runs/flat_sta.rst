@@ -1,6 +1,41 @@
 Flat timing across the hierarchy
 ================================
 
+Release run (``flat-sta-11``)
+-----------------------------
+
+The ``flat_timing`` step of ``make-signoff-9`` (27717e7, a clean clone) on
+the final netlists and SPEFs of ``route-10`` (four times) and
+``final-top-10``. Every session passes and every loaded net is annotated,
+in 11 min 41 s. The finish stage's flat hold step swapped nothing, and its
+setup steps one driver to SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +11.0 ps (``u_sc3/u_align_control.word[53]`` to
+       ``u_sc3/u_butterfly.product_sum[473]``)
+     - +17.9 ps (``u_sc2/u_control.read_data[8]`` to
+       ``u_channel2.u_pbus_rdata.stage[8]``)
+   * - ``func``
+     - FF
+     - +123.3 ps
+     - +7.6 ps (``u_channel2.u_sym.stage[79]`` to ``sym_data[119]``)
+   * - ``shift``
+     - SS
+     - +1,289.5 ps
+     - +17.9 ps
+   * - ``shift``
+     - FF
+     - +2,565.4 ps
+     - +7.3 ps (the same path)
+
 Scan-path exceptions (``flat-sta-10``)
 --------------------------------------
 

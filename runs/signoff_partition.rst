@@ -1,6 +1,20 @@
 Partition sign-off
 ==================
 
+Release run (``signoff-part-12``, ``route-10``)
+-----------------------------------------------
+
+``make-signoff-9`` (a clean clone of 27717e7, 10 threads) built
+``route-10`` with the figures of ``route-8`` at every stage and ran
+``signoff run signoff/subcarrier_eq.toml -j 4`` beside the top's flow in
+20 min: SIGNOFF PASS, 29 checks, record 16 of 16, with the figures of
+``signoff-part-10``. Setup is +11.07 ps at SS (``func``; +142.3 ps at TT,
++184.6 ps at FF), hold +15.1 ps at FF and +47.5 ps at SS in both modes,
+the drop 0.306% on VDD and 0.359% on VSS, power 48.31 mW (6.07 mW on the
+delay lines, estimates), wire 408,344 um. The drop maps of this layout are
+``subcarrier_eq_ir_vdd_after.png`` and ``subcarrier_eq_ir_vss_after.png``,
+and the routed picture is ``subcarrier_eq_final.png``.
+
 ``signoff run signoff/subcarrier_eq.toml -j 6`` reads the routed and filled
 partition (``final.odb``, ``final.gds``) and the synthesized netlist. The
 delay lines have typical-only timing and an estimated 3 mW each, so paths

@@ -1,6 +1,64 @@
 Top sign-off
 ============
 
+Release run (``signoff-top-15``, ``final-top-10``)
+--------------------------------------------------
+
+``make-signoff-9`` (a clean clone of 27717e7, 10 threads) built
+``final-top-10`` on ``route-10``'s views and ran ``signoff run
+signoff/aarhus_eq.toml -j 10`` on it in 31 min, beside the top's scan
+shift, four-state and BIST runs. The record check compares the run with
+``runs/signoff.csv`` (``signoff-top-14``'s figures)::
+
+    PASS  slack        36 of 36 items passed, 86 s
+    PASS  clocks       13 of 13 items passed, 445 s
+    PASS  ir           2 of 2 items passed, 669 s
+    PASS  drc          3 of 3 items passed, 1862 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS aarhus_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +20.0 ps (``u_sc3/scan_out[6]`` to a lockup latch)
+     - +38.6 ps
+   * - ``func``
+     - TT
+     - +81.0 ps
+     - +31.7 ps
+   * - ``func``
+     - FF
+     - +116.9 ps
+     - +17.9 ps (``u_channel3.u_smp.stage[37]`` to ``u_sc3/smp_in[37]``)
+   * - ``shift``
+     - SS
+     - +1,366.1 ps
+     - +38.6 ps
+   * - ``shift``
+     - TT
+     - +2,160.5 ps
+     - +31.7 ps
+   * - ``shift``
+     - FF
+     - +2,628.6 ps
+     - +14.6 ps (``scan_in[4]`` to ``u_sc3/scan_in[4]``)
+
+Output setup at SS is +168.3 ps at its worst (``scan_out[7]``), output
+hold at FF +35.0 ps (``sym_data[119]``). Port skew is 26.0, 18.5 and
+17.1 ps at SS, TT and FF over 445 port registers (mean 504.1, 379.1 and
+308.2 ps), clock slew 46.1 ps at TT, the worst data slew 304.7 ps at SS,
+power 220.57 mW (estimates), and the drop 1.353% on VDD and 1.491% on VSS
+at ``u_sc2``, the figures of ``signoff-top-14``. The drop maps of this
+layout are ``aarhus_eq_ir_vdd_after.png`` and ``aarhus_eq_ir_vss_after.png``.
+
 Output registers and scan-path exceptions (``signoff-top-14``, ``final-top-8``)
 -----------------------------------------------------------------------------
 
