@@ -1,6 +1,31 @@
 Hand-off views
 ==============
 
+Release run (``handoff-7``)
+---------------------------
+
+``make signoff``'s hand-off step in ``make-signoff-9`` (27717e7, the
+release 1.0 run) built the views of ``route-10`` and ``final-top-10`` and
+read them back in 54 minutes on 2 threads: ``handoff-check`` passed with
+18 files of 2 levels (both abstracts and all six timing views in OpenROAD,
+both GDS files in KLayout, both levels' netlists, SPEF and SDC in OpenSTA
+in both modes, every loaded net annotated). The read-back prints these
+slacks, reported and not judged::
+
+    handoff_sta: subcarrier_eq func  ss setup     11.1 ps TNS       0.0 ps, hold     47.1 ps TNS       0.0 ps
+    handoff_sta: subcarrier_eq func  ff setup    186.5 ps TNS       0.0 ps, hold     15.0 ps TNS       0.0 ps
+    handoff_sta: aarhus_eq     func  ss setup     20.0 ps TNS       0.0 ps, hold   -116.1 ps TNS   -4228.2 ps
+    handoff_sta: aarhus_eq     func  ff setup    118.2 ps TNS       0.0 ps, hold   -186.0 ps TNS   -9120.6 ps
+    handoff_sta: aarhus_eq     shift ff setup   3145.9 ps TNS       0.0 ps, hold     12.4 ps TNS       0.0 ps
+
+The top's ``func`` hold figures are those of the read-back session, which
+loads all three corners at once, so the generated ``axi_clk`` mixes the
+corners' latencies: the worst paths run between the register file and the
+AXI slave (``host_read_data[12]`` to ``s_axi_rdata[12]``). The sign-off of
+each corner alone meets hold on the same files (``signoff-top-15``:
++17.9 ps at FF in ``func``). The read-back is therefore no timing check of
+the top's ``func`` hold; it shows that the views load and annotate.
+
 Joined views (``handoff-5``)
 ----------------------------
 
