@@ -91,7 +91,7 @@ $(PART_DIR)/%: SYNTH_SCRIPT := flow/yosys/synth.tcl
 $(PART_DIR)/%: SYNTH_EXTRA :=
 
 $(TOP_DIR)/%: LEVEL := $(TOP)
-$(TOP_DIR)/%: PARAMS :=
+$(TOP_DIR)/%: PARAMS := MAIN_TAPS=$(MAIN_TAPS)
 $(TOP_DIR)/%: BLACKBOXES := $(PART)
 $(TOP_DIR)/%: MACRO_LEFS := $(RAM_LEF) $(PART_LEF)
 $(TOP_DIR)/%: MACRO_LIBS := $(RAM_LIB) $(PART_LIB_SS)
@@ -354,7 +354,7 @@ $(PART_DIR)/%: FINISH_IN := eco
 $(TOP_DIR)/%: FINISH_IN := eco2
 $(PART_DIR)/finish.stamp: $(PART_DIR)/eco.odb FORCE
 	@$(STAMP) $@ --setting "$(MACRO_LIBS)" $(@D)/eco.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl \
-	  flow/reroute/$(LEVEL).txt flow/constraints/$(LEVEL).func.sdc
+	  $(wildcard flow/reroute/$(LEVEL).txt) flow/constraints/$(LEVEL).func.sdc
 
 $(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco2.odb $(PART_DIR)/final.v $(PART_DIR)/final.spef FORCE
 	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SWAP_MARGINS)" $(@D)/eco2.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl \

@@ -508,6 +508,10 @@ class Partition:
         read_pointer = (self.write_pointer - (self.align - 1)) & 63
         next_read_word = self.line_word[read_pointer]
         next_read_valid = self.line_valid[read_pointer] and not clear
+        # an entry more than ALIGN - 1 behind the write loses its flag
+        for entry in range(64):
+            if ((self.write_pointer - entry) & 63) >= self.align:
+                self.line_valid[entry] = 0
         self.line_valid[read_pointer] = 0
         self.line_word[self.write_pointer] = self.smp_q
         self.line_valid[self.write_pointer] = int(bool(self.smp_valid_q and not clear))

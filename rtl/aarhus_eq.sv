@@ -52,6 +52,7 @@ module aarhus_eq #(
   logic [1:0]   core_reset_delay;
   logic         core_reset_n;
   logic         axi_reset_n;
+  logic         axi_reset_sync_n;
 
   logic         host_request;
   logic         host_write;
@@ -195,12 +196,16 @@ module aarhus_eq #(
 
   assign core_reset_n = core_reset_delay[1];
 
-  // AXI reset
+  // AXI reset. The slave is reset from the first AXI edge that samples the
+  // pin low, so it answers nothing after a reset of the minimum length; only
+  // the release goes through the synchronizer.
   eq_reset_sync u_axi_reset_sync (
     .clk       (axi_clk),
     .rst_in_n  (axi_aresetn),
-    .rst_out_n (axi_reset_n)
+    .rst_out_n (axi_reset_sync_n)
   );
+
+  assign axi_reset_n = axi_reset_sync_n && axi_aresetn;
 
   // Control port
   eq_axi_slave u_axi_slave (
@@ -487,7 +492,9 @@ module aarhus_eq #(
     .part_sym_valid      (lane_sym_valid[0])
   );
 
-  subcarrier_eq u_sc0 (
+  subcarrier_eq #(
+    .MAIN_TAPS (MAIN_TAPS)
+  ) u_sc0 (
     .clk            (core_root_clk),
     .rst_n          (lane_rst_n[0]),
     .smp_in         (lane_smp[0]),
@@ -564,7 +571,9 @@ module aarhus_eq #(
     .part_sym_valid      (lane_sym_valid[1])
   );
 
-  subcarrier_eq u_sc1 (
+  subcarrier_eq #(
+    .MAIN_TAPS (MAIN_TAPS)
+  ) u_sc1 (
     .clk            (core_root_clk),
     .rst_n          (lane_rst_n[1]),
     .smp_in         (lane_smp[1]),
@@ -641,7 +650,9 @@ module aarhus_eq #(
     .part_sym_valid      (lane_sym_valid[2])
   );
 
-  subcarrier_eq u_sc2 (
+  subcarrier_eq #(
+    .MAIN_TAPS (MAIN_TAPS)
+  ) u_sc2 (
     .clk            (core_root_clk),
     .rst_n          (lane_rst_n[2]),
     .smp_in         (lane_smp[2]),
@@ -718,7 +729,9 @@ module aarhus_eq #(
     .part_sym_valid      (lane_sym_valid[3])
   );
 
-  subcarrier_eq u_sc3 (
+  subcarrier_eq #(
+    .MAIN_TAPS (MAIN_TAPS)
+  ) u_sc3 (
     .clk            (core_root_clk),
     .rst_n          (lane_rst_n[3]),
     .smp_in         (lane_smp[3]),

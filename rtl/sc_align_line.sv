@@ -18,6 +18,7 @@ module sc_align_line (
 );
 
   logic [63:0] valid_flags;
+  logic [63:0] in_window;
   logic        line_valid;
 
   // Read ALIGN - 1 entries behind the write, so the word leaves ALIGN cycles later
@@ -31,12 +32,22 @@ module sc_align_line (
     end
   end
 
-  // Valid flags beside the macro; a read clears its flag so no word leaves twice
+  // Entries at most ALIGN - 1 behind the write
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      in_window[i] = (write_pointer - 6'(i)) < align;
+    end
+  end
+
+  // Valid flags beside the macro. A read clears its flag so no word leaves
+  // twice, and an entry outside the window loses its flag, so words skipped
+  // by a lowered ALIGN cannot come back when ALIGN is raised again.
   always_ff @(posedge clk) begin
     if (clear) begin
       valid_flags <= '0;
       line_valid  <= 1'b0;
     end else begin
+      valid_flags                <= valid_flags & in_window;
       valid_flags[read_pointer]  <= 1'b0;
       valid_flags[write_pointer] <= sample_valid;
       line_valid                 <= valid_flags[read_pointer];
