@@ -76,14 +76,18 @@ directly, and every other hub register sees it two cycles later through
 two more registers. The slave therefore lowers its ready signals before the
 core enters reset and raises them at least one cycle after the core has left
 it. Each partition gets the core reset through its channel, two cycles after
-the hub. The AXI reset is synchronized on ``axi_clk`` and clears only the
-slave.
+the hub.
+
+The AXI reset clears only the slave. The slave's reset is the AND of
+``axi_aresetn`` and the output of its two-stage synchronizer on
+``axi_clk``, so the slave enters reset at the first ``axi_clk`` edge that
+samples the pin low, and only the release passes through the synchronizer.
 
 After a core reset the register file writes the five register copies
 (``pbus`` 0x80 to 0x84) to all partitions, starting 8 cycles after the hub
 leaves reset. The partitions' own reset values of these copies are
-therefore never used, and no host access is taken until the copies have
-been written.
+therefore never used. A host access that reaches the core before the
+copies have been written waits for them (see Collisions).
 
 AXI4-Lite slave
 ---------------
@@ -117,6 +121,8 @@ AXI edge that completes the address handshake:
      - Acknowledge, seen by the slave at its next edge, response raised
 
 For a register access the response is valid 6 cycles after the handshake.
+An access to an unmapped address, and a tap window write that does not
+wait, are answered in the same time.
 A bank access, a tap window read and a waiting access take longer, and
 their response is raised at the first AXI edge after the core's
 acknowledge.
@@ -165,6 +171,8 @@ until the resource is free, which delays its response:
 
    * - Host access
      - Waits while
+   * - Any host access
+     - the register copies are being written after a core reset
    * - Bank P or bank C, read or write
      - a transfer or BIST runs
    * - Tap window, read or write
@@ -176,7 +184,7 @@ until the resource is free, which delays its response:
    * - Write to ``BIST_CTRL``
      - a transfer runs
    * - Any other register
-     - never
+     - no other condition
 
 A ``BIST_CTRL`` write with ``START`` set while BIST is running is ignored.
 A tap window write beyond the last tap word is not sent to the partition,
@@ -240,6 +248,35 @@ complete, because its slot is never written and the other slot only becomes
 complete with its commit word. Operation 3 is reserved. It starts nothing
 and sets ``done`` and ``error``.
 
+The table gives the edges of each operation, counted from the edge E that
+completes the ``XFER`` write's handshake, with ``NTAP = 4 (MAIN_TAPS + 2)``.
+Tap and hold edges are the partition's, so a tap or the hold takes effect
+in the following cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Taps
+     - Transfer hold
+     - ``done``
+   * - 0, preset
+     - tap ``k`` loaded at E + 11 + ``k``
+     - none
+     - E + 7 + NTAP
+   * - 1, from bank C
+     - tap ``k`` loaded at E + NTAP + 17 + ``k``
+     - none
+     - E + 2 NTAP + 13, or E + NTAP + 12 with error
+   * - 2, store
+     - saved as the hold's edge leaves them
+     - set at E + NTAP + 16, cleared at E + 2 NTAP + 36
+     - E + 2 NTAP + 33
+   * - 3
+     - none
+     - none
+     - E + 6, with error
+
 Memory BIST
 -----------
 
@@ -257,8 +294,8 @@ The collar's enable stays high for 32 cycles after the last operation, so
 that the read compares of a partition macro return through its channel.
 The controller then takes the sticky failure flag into ``BIST_RESULT``,
 lowers the enable for 4 cycles, which clears the flag, and moves to the
-next macro. A full run takes 8,165 cycles (about 7.7 us) measured by the
-control unit test. Every macro holds 0 afterwards.
+next macro. A run keeps busy set for 8,168 cycles and ``smp_ready`` low
+for 8,169 (about 7.7 us). Every macro holds 0 afterwards.
 
 In simulation, the macro models in ``tb/models`` can plant a stuck-at-1 on
 bit 0 of word 5. You name the macros with ``+bist_fault``, a

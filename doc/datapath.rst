@@ -75,7 +75,10 @@ cycle, at a pointer that advances every cycle, and reads ``ALIGN - 1``
 entries behind it. Because the macro registers its read data, a word leaves
 exactly ``ALIGN`` cycles after it was written. A valid flag per entry,
 held in flip-flops beside the macro, is cleared when its entry is read, so a
-word never leaves twice. When you raise ``ALIGN`` in traffic, the stream
+word never leaves twice. It is also cleared in every cycle in which its
+entry lies more than ``ALIGN - 1`` entries behind the write pointer, so a
+word that a lowered ``ALIGN`` skipped never leaves, even when ``ALIGN`` is
+raised again soon after. When you raise ``ALIGN`` in traffic, the stream
 is delayed and no word is lost. When you lower it, the words that the read
 pointer skips are dropped.
 
@@ -104,7 +107,8 @@ symbol ``n`` of one polarization, ``s[2n]`` is its earlier sample and
    * - ``r[3]``
      - ``s[2n-2]``, earlier sample of the previous valid word
 
-The previous valid word is 0 after reset and after BIST. Main taps
+The previous valid word is 0 after reset and after BIST. After ``ALIGN``
+is lowered, it is the last word that left the alignment line. Main taps
 ``k = 0 .. M-1`` multiply ``r[k]``. The two derivative taps multiply
 ``r[0]`` and ``r[2]``, a central difference around the centre sample
 ``r[1]``.
@@ -191,7 +195,9 @@ Update
 
 The step shifts come from ``STEP``: the blind pair in blind mode, the
 decision-directed pair otherwise, as the mode stands one cycle before the
-update. With the rounding shift
+update. Which taps an update moves, whether row Y follows and whether the
+correction acts go by the mode in the cycle of the update. With the
+rounding shift
 
 .. code-block:: text
 
@@ -252,14 +258,16 @@ with the target and cleared. With ``P = G * 2^10`` and ``W = G * 2^5``
 ``P - W`` it is ``grow``, else none. At ``ph = 13``, in blind mode, the
 correction acts on every main tap of row X in the same edge as the update:
 ``h_next = h + update - (h >>> 6)`` for shrink and
-``h + update + (h >>> 6)`` for grow, saturated to 16 bits. The decision
+``h + update + (h >>> 6)`` for grow, saturated to 16 bits. It acts at
+every ``ph = 13`` in blind mode, with or without a valid word. The decision
 holds until the next ``ph = 12``.
 
 The target follows the output level. At the edge that ends ``ph = 12`` in
 blind mode, ``G`` rises by 1 when ``L < 124`` and ``G < 511``, and falls by
-1 when ``L > 132`` and ``G > 16``. It holds in the other modes and over a
-restart, and only a reset sets it to 64. A partition 3 dB below the
-nominal input level therefore settles near ``G = 128`` and starts the
+1 when ``L > 132`` and ``G > 16``. It holds in decision-directed mode and
+over a restart, and goes on while updates are frozen in blind mode. Only a
+reset sets it to 64. A partition 3 dB below the nominal input level
+therefore settles near ``G = 128`` and starts the
 decision-directed stage with output points near the slicer's grid. With a
 fixed unit-energy target it would start at 0.71 of the grid, and the
 16-QAM slicer with the sign error cannot recover a gain below 2/3,
@@ -291,12 +299,17 @@ After reset, or when ``ACQ_RESTART`` is written, the partition is in blind
 mode and counts accepted words (those with ``smp_in_valid``, outside BIST).
 In any cycle in which the count is at least ``ACQ_LEN``, or ``DD_FORCE`` is
 1, it enters decision-directed mode at the next edge and stays there until
-the next reset or restart. ``stat_converged`` is high once the partition
-has counted 4096 accepted words in decision-directed mode.
+the next reset or restart. On a restart the count starts again with the
+word at ``smp_in`` in the cycle in which the ``CTRL`` copy takes effect.
+With ``DD_FORCE`` set in the same write, the partition is in blind mode for
+one cycle and then enters decision-directed mode. ``stat_converged`` is
+high once the partition has counted 4096 accepted words in
+decision-directed mode.
 
-A tap write freezes the updates in its own cycle and for 12 cycles after
-it. An update acts only for an output whose word was valid. While updates
-are frozen, no update, correction or blind following acts.
+A tap write freezes the updates at the edge that loads the tap and at the
+12 edges after it. An update acts only for an output whose word was
+valid. While updates are frozen, no update, correction or blind following
+acts.
 
 While ``bist_en`` is high the partition drops every word in flight, clears
 its previous-word registers and accepts no word. The BIST collars own both

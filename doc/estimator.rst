@@ -108,12 +108,12 @@ Mix, filter and average
    a = A >>> 15                                             16 bits
 
 ``F`` and ``A`` are kept for I and Q alike. After reset the first accepted
-sample loads ``F = m << 8``, and the next step of the average loads
-``A = f << 15``. Without this start the first samples would derotate by an
-average near 0, give an arbitrary angle and saturate ``tau``. ``f`` and
-``a`` keep four bits below the LSB of ``m``, because the tone's angle
-resolution at full scale (about 1/500 rad) is six ``tau`` LSB, and only the
-filtered values carry the resolution that ``tau`` needs.
+sample loads ``F = m << 8``, and the same sample's step of the average
+loads ``A = f << 15``. Without this start the first samples would
+derotate by an average near 0, give an arbitrary angle and saturate
+``tau``. ``f`` and ``a`` keep four bits below the LSB of ``m``, because the
+tone's angle resolution at full scale (about 1/500 rad) is six ``tau``
+LSB, and only the filtered values carry the resolution that ``tau`` needs.
 
 Derotation and angle
 ~~~~~~~~~~~~~~~~~~~~

@@ -19,8 +19,8 @@ anything in the block. A register on ``core_clk`` samples it, and that
 register enables a clock gate on the core tree whose output clocks the
 AXI slave. The constraints call that gated clock ``axi_clk``.
 
-With ``axi_aclk`` rising a short time ``d`` after edge 0 of ``core_clk``,
-the block behaves as follows:
+With ``axi_aclk`` rising a short time ``d`` after edge 0 of ``core_clk`` at
+the port registers, the block behaves as follows:
 
 .. list-table::
    :header-rows: 1
@@ -47,19 +47,40 @@ the block behaves as follows:
 The slave is therefore clocked on the ``core_clk`` edges on which the
 system launches ``axi_aclk``, one AXI period after the edge that launched
 the AXI inputs. The sampling is only deterministic when no edge of
-``axi_aclk`` falls near a sampling edge of ``core_clk``. Both the rising
-and the falling edge of ``axi_aclk`` must arrive at the pin between 0 and
-470 ps (half a ``core_clk`` period) after the rising edge of ``core_clk``
-at its pin. The functional constraints declare this window as the input
-delay of ``axi_aclk``. No matched skew between the
-two clock pins is needed beyond that window.
+``axi_aclk`` falls near a sampling edge of ``core_clk``. Both edges of
+``axi_aclk`` must arrive at the pin between L and L + 470 ps after the
+rising edge of ``core_clk`` at its pin, where L is the block's clock
+arrival at its port registers (given below per corner), so ``axi_aclk``
+trails ``core_clk`` by about the block's insertion delay. The functional
+constraints declare the 470 ps (half a ``core_clk`` period) as the input
+delay of ``axi_aclk``, counted from L as for every port.
+
+.. list-table:: Window of ``axi_aclk`` at its pin, release 1.0 layout (run ``signoff-top-15``)
+   :header-rows: 1
+
+   * - Corner
+     - L
+     - Window after ``core_clk``
+   * - SS
+     - 504 ps
+     - 504 to 974 ps
+   * - TT
+     - 379 ps
+     - 379 to 849 ps
+   * - FF
+     - 308 ps
+     - 308 to 778 ps
+   * - all corners
+     -
+     - 504 to 778 ps
 
 If ``axi_aclk`` arrives outside the window, the phase register can take
 the other phase. The slave then runs on the odd edges of ``core_clk`` and
 captures the AXI inputs one ``core_clk`` cycle after their launch, which
 the 940 ps AXI input budget cannot meet. You must also keep ``axi_aclk``
 toggling whenever the AXI port is in use, including during an AXI reset,
-whose synchronizer runs on ``axi_clk``. Held low, it stops the AXI slave.
+which acts on ``axi_clk`` edges and whose release is synchronized on
+``axi_clk``. Held low, it stops the AXI slave.
 Held high, it opens the gate on every edge of ``core_clk``, for which the
 slave is not timed, so ``axi_aclk`` must never stop high while
 ``core_clk`` runs.
@@ -72,13 +93,12 @@ only captures on every second ``core_clk`` edge. This relation rests on the
 alignment window above. The chip's timing should check ``axi_aclk`` at
 this pin as data against ``core_clk``.
 
-The block's clock reaches its port registers 504 ps after ``core_clk``
-at SS, 379 ps at TT and 308 ps at FF on the routed top of release 1.0
-(their mean in ``signoff-top-15``; the placement estimate of ``cts-top-28``
-was 565 ps at SS). Every port register lies within 26.0 ps of that mean
-at SS, 18.5 ps at TT and 17.1 ps at FF, against the 47 ps of port skew that the specification
-allows, so that the chip sees one insertion delay for all ports. The port
-budgets below count from it, as the SDC's propagated clocks do.
+L is the mean clock arrival over the port registers on the routed top.
+Every port register lies within 26.0 ps of it at SS, 18.5 ps at TT and
+17.1 ps at FF (``signoff-top-15``), against the 47 ps of port skew that
+the specification allows, so that the chip sees one insertion delay for
+all ports. The port budgets below count from L, as the SDC's propagated
+clocks do.
 
 Port budgets
 ------------
@@ -132,7 +152,9 @@ constraints by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
      - 4 ns
      - ``scan_clk``
 
-The budgets on ``core_clk`` and ``axi_clk`` apply in ``func``. In
+The budgets on ``core_clk`` and ``axi_clk`` apply in ``func``.
+``axi_aresetn`` is budgeted as an AXI input because it reaches the slave's
+registers directly, and only its release passes through a synchronizer. In
 ``shift`` every data pin is budgeted at 4 ns on ``scan_clk``, because the
 capture cycles also run on that clock. In ``func``, ``scan_in`` keeps its
 hold check but has no setup check (``set_false_path -setup``): it reaches
@@ -143,8 +165,7 @@ scan inputs, have no setup check in ``func``. The bench toggles
 ``scan_in`` in every cycle of
 every functional case and fails when ``scan_en`` is not 0 outside test
 mode. The Liberty views keep the ``scan_in`` setup arcs, since they leave
-``scan_en`` free. Both resets are also synchronized
-inside. ``test_mode`` and ``scan_en``
+``scan_en`` free. ``test_mode`` and ``scan_en``
 must be held at 0 in operation. They are distributed
 through buffers only, so the chip must give them a clean static level.
 

@@ -33,7 +33,9 @@ Clocks and resets
        names that gated clock ``axi_clk``.
    * - ``axi_aresetn``
      - in
-     - AXI reset, active low, synchronized on ``axi_clk``.
+     - AXI reset, active low. It resets the slave from the first
+       ``axi_clk`` edge that samples it low. Its release is synchronized on
+       ``axi_clk``.
    * - ``scan_clk``
      - in
      - Scan shift clock, 100 MHz. Selected for every register when
@@ -44,9 +46,9 @@ Clocks and resets
        clock gate test pin, scan mux and macro write block through buffers
        only.
 
-Because ``axi_aclk`` is sampled as data, its pin needs no matched skew to
-``core_clk``. Its edges only have to stay within the input budget of the
-``core_clk`` domain (see the integration notes). The first rising edge of
+Because ``axi_aclk`` is sampled as data, both of its edges must arrive
+within a window after ``core_clk``, which is given in "Aarhus-EQ
+integration notes", section Clocks. The first rising edge of
 ``core_clk`` after a rising edge of ``axi_aclk`` is sampled as the phase,
 and the slave's gated clock then passes the next rising edge of
 ``core_clk``, which is the next rising edge of ``axi_aclk``.
@@ -70,6 +72,16 @@ arrives is finished in the core and its response is discarded. The slave
 keeps its ready signals low until that access has finished, so the first
 access after the AXI reset can never receive a stale response.
 
+Only the release of ``axi_aresetn`` passes through the two-stage
+synchronizer, so the slave leaves reset at the second ``axi_clk`` edge that
+samples the pin high. With a reset of the minimum length, ``s_axi_bvalid``
+and ``s_axi_rvalid`` are low from the second AXI edge of the reset, and
+nothing is answered after the release for an access that the reset
+discarded. A write that the master presents from the first AXI edge after
+the release is taken once and answered. That is the earliest edge at which
+a master may raise VALID ("AMBA AXI4 specification", section A3.1.2,
+Reset).
+
 Reset values of the registers are given in the register map. Both resets
 must be held for at least 4 cycles of ``core_clk``.
 
@@ -91,9 +103,10 @@ Samples
      - The four words are valid. One valid serves all four subcarriers.
    * - ``smp_ready``
      - out
-     - High when samples are accepted. Low while the core is in reset, while
-       ``test_mode`` is 1, while memory BIST runs, and while the ``RUN`` bit
-       of ``CTRL`` is 0. Samples presented while it is low are dropped.
+     - High when samples are accepted. Low while the core is in reset,
+       while memory BIST runs, and while the ``RUN`` bit of ``CTRL`` is 0.
+       While ``test_mode`` is 1 it is a scan register and its level is
+       free. Samples presented while it is low are dropped.
 
 A word is taken in every cycle in which ``smp_valid`` and ``smp_ready`` are
 both high. Each subcarrier's 64-bit word holds two consecutive samples of
@@ -140,6 +153,7 @@ the same cycle under one ``sym_valid``.
 Symbols are the equalizer outputs before the decision, 10-bit signed with
 1.0 at 128 LSB and saturated to -512 and +511. ``sym_valid`` is high for
 exactly one cycle for each accepted sample word, in the order of the words.
+``sym_data`` is free while ``sym_valid`` is low.
 The latency from a word taken at ``smp_data`` to its symbols at
 ``sym_data`` is ``ALIGN + 13`` cycles, where ``ALIGN`` is the alignment
 delay register. With ``ALIGN`` at its reset value of 31, the word taken in
@@ -192,6 +206,8 @@ registers ignore writes and answer ``OKAY``.
 
 Register map
 ~~~~~~~~~~~~
+
+Bits that the table does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -283,15 +299,19 @@ Register map
      - RO
      - 0
      - [0] busy, [1] done, [2] error (no complete set in bank C), [19:4]
-       sequence count of the set last stored or loaded from bank C.
+       sequence count of the set last stored or loaded from bank C. While
+       busy is 1, the error bit and the count are free.
    * - 0x040
      - ``BIST_CTRL``
      - RW
      - 0
      - [0] ``START``: write 1 to run March C- on all ten macros (reads 0).
-       [1] busy, [2] done (RO). After ``START``, ``smp_ready`` falls at the
-       next edge and the controller waits 128 cycles before the first
-       macro. A run takes 8,165 cycles.
+       [1] busy, [2] done (RO). Busy rises and ``smp_ready`` falls at the
+       fifth edge after the one that completes the ``START`` write's
+       handshake, and the controller waits 128 cycles before the first
+       macro. A run keeps
+       busy set for 8,168 cycles and ``smp_ready`` low for 8,169 (about
+       7.7 us).
    * - 0x044
      - ``BIST_RESULT``
      - RO
@@ -639,8 +659,9 @@ Partition bus map
      - [0] transfer hold, set by the transfer engine around a store
 
 Reads of addresses that are not tap words return 0. A tap write freezes
-the partition's updates from that write until 12 cycles after the last
-tap write, so the loop drains before adaptation resumes. A host that writes
-a set through the tap window sets ``HOLD`` first and clears it afterwards.
+the updates at the edge that loads the tap and at the 12 edges after it,
+so the loop drains before adaptation resumes (see "Partition datapath and
+adaptation", section Modes). A host that writes a set through the tap
+window sets ``HOLD`` first and clears it afterwards.
 A tap written in a cycle in which an update would also write it takes the
 bus value.

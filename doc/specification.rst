@@ -289,22 +289,29 @@ Resets
 
    * - Reset
      - Port
-     - Synchronized on
+     - Clock
+     - Synchronized
      - Clears
    * - core
      - ``core_rst_n``
      - ``core_clk``
+     - assertion and release
      - the partitions, the estimator, the register file, the transfer
        engine and the BIST controller
    * - AXI
      - ``axi_aresetn``
      - ``axi_clk``
+     - release only
      - the AXI4-Lite slave
 
-Each reset is synchronized at the top in a wrapper and is asserted and
-released synchronously, because no ASAP7 scan flop has an asynchronous
-reset. A reset must be held for at least 4 cycles of ``core_clk`` while
-the clocks run. Every register inside a feedback loop is reset (NCO phase,
+Both resets act synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The core reset is synchronized at the top in a
+two-stage synchronizer on ``core_clk``. The slave's reset is the AND of
+``axi_aresetn`` and the output of a two-stage synchronizer on ``axi_clk``,
+so the slave enters reset at the first ``axi_clk`` edge that samples the
+pin low and leaves it at the second edge that samples it high.
+``axi_aresetn`` is therefore timed as an AXI input. A reset must be held
+for at least 4 cycles of ``core_clk`` while the clocks run. Every register inside a feedback loop is reset (NCO phase,
 filter and average state, counters, pointers, taps, valid bits).
 Feed-forward pipeline registers have no reset, and their outputs are
 qualified by reset valid bits.
