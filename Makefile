@@ -9,12 +9,13 @@ PYTHON ?= python3
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
-# Unit tests of the partition, the estimator and the control units
+# Unit tests of the partition, the estimator, the control units and the top
 unit:
 	$(PYTHON) tests/unit/partition/run_partition_test.py --threads 2
 	$(PYTHON) tests/unit/estimator/run.py
 	bash tests/unit/control/run.sh
 	bash tests/unit/view/run.sh
+	$(PYTHON) tests/unit/top/run.py --threads 2
 
 # Testbench vectors from the reference model
 cases:

@@ -1,6 +1,7 @@
 {
   "top": "aarhus_eq",
   "files": [
+    "rtl/eq_config.sv",
     "rtl/eq_clock_mux.sv",
     "rtl/eq_clock_gate.sv",
     "rtl/eq_reset_sync.sv",

@@ -1,6 +1,7 @@
 {
   "top": "subcarrier_eq",
   "files": [
+    "rtl/eq_config.sv",
     "rtl/sc_control.sv",
     "rtl/eq_clock_gate.sv",
     "rtl/sc_align_line.sv",

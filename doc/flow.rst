@@ -24,7 +24,7 @@ You run every target from the repository root::
 
 Each stage writes its database and logs to ``build/flow/LEVEL/``. Tools run
 with 8 threads (``THREADS``), and ``MAIN_TAPS`` (default 2) sets the
-partition's size. The stages that route (detailed route, the repair
+partition's size, through the define ``EQ_MAIN_TAPS`` at both levels. The stages that route (detailed route, the repair
 stages and the partition's finish) run at a pinned thread count, whatever
 ``THREADS`` says, so that a layout repeats: 10 for the partition and 12
 for the top, the counts at which their layouts were closed. In
@@ -407,7 +407,12 @@ The list goes to ``reports/eco2_ss_func_pin_edges.rpt``.
 
 ``finish.tcl`` first routes again the nets that ``flow/reroute/LEVEL.txt``
 lists, each with its reason: wires that break a rule which the detailed
-router's last pass did not report, as sign-off's routing check found.
+router's last pass did not report, as sign-off's routing check found. A
+list names nets of one layout, so it is kept only while that layout
+stands. The list of release 1.0's partition is kept in
+``flow/release-1.0/subcarrier_eq.reroute.txt``, outside the build. It runs
+at commit 27717e7, where it stands as ``flow/reroute/subcarrier_eq.txt``.
+With no list for a level, the step routes nothing again.
 At the top the router can stop on a pin of a net that was not touched,
 with no access point (DRT-1231, ``whatif-reroute-1``); the script then
 takes that net's wires off too, reads the pin from the router's log, and

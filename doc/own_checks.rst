@@ -383,6 +383,31 @@ the bad ones were derived.
      - ``tests/cases/sdc_bad.sdc``
      - ``smp_in_vaild`` not found, ``pbus_rdata[0]`` unconstrained
      - ``check-sdc-case-1``
+   * - word order check of ``align`` (``tb/aarhus_eq_tb.sv``)
+     - none
+     - a copy of the repository with the release 1.0 ``sc_align_line.sv``
+       and ``aarhus_eq.sv``, sign-off bench
+     - ``BENCH FAIL align cycle 5376: word 168 left after word 228``
+     - ``defect-tests-1``
+   * - AXI reset checks of ``axi_reset`` (``tb/aarhus_eq_tb.sv``)
+     - none
+     - the same copy
+     - ``BENCH FAIL axi_reset cycle 1540: RVALID without an accepted
+       read``, after a 4-cycle reset in a read of ``ID``
+     - ``defect-tests-1``
+   * - ``align_lower_raise`` of ``tests/unit/partition/run_partition_test.py``
+     - ``unit``
+     - ``--rtl`` with the release 1.0 ``sc_align_line.sv``, ``MAIN_TAPS``
+       2 and 4
+     - 24 mismatches, ``word 171 left after word 231`` at both sizes
+     - ``defect-tests-1``
+   * - ``tests/unit/top/run.py``
+     - ``unit``
+     - ``--rtl`` with the release 1.0 ``aarhus_eq.sv``
+     - ``main_taps4`` symbol 11 of subcarrier 0 wrong, and every
+       power-up start fails (``AWREADY`` without valids, ``BVALID`` or
+       ``RVALID`` without an access)
+     - ``defect-tests-1``
 
 The cases without a make target are run directly from the repository
 root::

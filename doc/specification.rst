@@ -69,7 +69,12 @@ Names and targets
    * - Tap to updated tap
      - ``LMS_LOOP_CYCLES`` = 10
 
-``MAIN_TAPS`` sets the size of the partition. It is chosen at the first
+``MAIN_TAPS`` sets the size of the partition. It is a constant of the
+package ``eq_config`` (``rtl/eq_config.sv``), which the top and the
+partition both read, because the hardened partition is instantiated
+without a parameter override. You set it with the define
+``EQ_MAIN_TAPS`` (default 2) for every file of a build, and the flow passes
+its ``MAIN_TAPS`` setting to both levels that way. It is chosen at the first
 synthesis as the value whose partition comes nearest 25,000 instances, and
 the choice is recorded here and in ``runs/`` when that synthesis has been
 run.

@@ -134,10 +134,19 @@ Runs
        drops.
      - R14
    * - ``axi_reset``
-     - An AXI reset while a bank C read waits behind a store of partition
-       3. Symbols of partitions 0 to 2 stay bit exact throughout, a read
-       in the first cycle after the reset gets its own data, and the
-       registers keep their values.
+     - Both resets are held from power-up for the minimum of 4 cycles, and
+       a write of ``CTRL`` is presented from the first AXI edge after the
+       release. It must be taken and answered once, with no other
+       response. An AXI reset then comes while a bank C read waits behind
+       a store of partition 3. Symbols of partitions 0 to 2 stay bit exact
+       throughout, a read in the first cycle after the reset gets its own
+       data, and the registers keep their values. Three AXI resets of 4
+       cycles follow, each falling one AXI cycle after the handshake of a
+       read of ``ID``, a write of ``BLIND_THR`` and a write of
+       ``BLIND_THR`` with ``BREADY`` held high. No response may follow, and
+       the discarded writes must still reach the register. In every AXI
+       reset the slave's ready and valid outputs must be low from the
+       second AXI edge of the reset on.
      -
    * - ``registers``
      - Reset value and read and write behaviour of every register, writes
@@ -194,7 +203,13 @@ Runs
      - R2
    * - ``align``
      - Identical samples on all four subcarriers with ``smp_valid`` gaps at
-       ``ALIGN`` 2 and 63, then a write of 0 that reads back 2.
+       ``ALIGN`` 2 and 63, then a write of 0 that reads back 2. A last
+       stream of 400 numbered words (the number in the earlier X and Y
+       samples, taps that pass them alone, ``HOLD``) runs at ``ALIGN`` 63,
+       which is lowered to 2 while word 200 is taken and raised to 63 five
+       cycles after that write's response. The bench decodes the numbers
+       from the symbols and requires every word to leave once and in
+       order, with exactly the 61 words that the lowering skips missing.
      - R10
    * - ``tone_phase``
      - Static tone phases of 0, 90, 179 and -179 degrees and a sweep from
@@ -249,9 +264,9 @@ the machine).
      - 1,241
      - 0.14
    * - ``axi_reset``
-     - 1,697
+     - 1,997
      - 1,400
-     - 0.08
+     - 0.13
    * - ``registers``
      - 13,655
      - 382
@@ -273,9 +288,9 @@ the machine).
      - 48
      - 0.16
    * - ``align``
-     - 2,509
-     - 898
-     - 0.11
+     - 5,861
+     - 898 (and 339 numbered words in order)
+     - 0.19
    * - ``tone_phase``
      - 13,377
      - 3,800
@@ -435,6 +450,30 @@ copies of the RTL with each mutant written in, and both pass on them.
        The proof fails when a tap window access does not wait for a
        transfer (step 40).
 
+The two rows above that changed come from run defect-tests-1, and the
+others from the earlier run. Before it, ``axi_reset`` held both resets for
+24 cycles at power-up and its AXI reset for 16, and ``align`` did not
+lower ``ALIGN`` in traffic.
+
+Top-level unit test
+-------------------
+
+``tests/unit/top/run.py`` (a step of ``make unit`` and of CI) builds this
+bench with Verilator outside sign-off, for two things that the sign-off
+bench cannot set. It builds the bench with ``-DEQ_MAIN_TAPS=4``, which
+sets ``MAIN_TAPS`` of the top and the partitions alike, and plays
+``main_taps4``:
+decision-directed adaptation from the reset taps, all 24 tap words of
+every partition written and read back through the window, a stream
+through those taps, a preset load and a store and load through bank C.
+The case comes from ``tests/gen_cases.py`` with the model at
+``MAIN_TAPS`` = 4. It then plays ``axi_reset`` with the AXI slave and its
+reset synchronizer set at time 0 to a chosen power-up state (idle with
+``AWREADY`` and ``WREADY`` high, a pending write response, a pending read
+response), from all ones and from all zeros. Each run must end with
+``BENCH PASS``. ``--rtl FOLDER`` takes changed copies of design files from
+a folder, to see the test fail.
+
 Running it
 ----------
 
@@ -479,4 +518,9 @@ Not covered
   Longer acquisitions and other settings are left to the model's blind
   settings study, and other levels and sampling phases to its acquisition
   study.
-- The gate-level runs of the bench have not been run yet.
+- The gate-level runs of the bench have not been run yet. ``axi_reset``
+  now starts from a 4-cycle power-up reset, which they will repeat from
+  random and all-ones starts.
+- The partition unit test's ``align_lower_raise`` scenario runs at the
+  test's default ``MAIN_TAPS`` of 3 in ``make unit``. It was also run at 2
+  and 4 in run defect-tests-1.

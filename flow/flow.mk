@@ -59,6 +59,8 @@ $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib $(SCRIPTS)/strip_power.py
 	$(PYTHON) $(SCRIPTS)/strip_power.py $< $@
 
 # Level settings
+# Both levels take MAIN_TAPS from the configuration package, which the define sets.
+DEFINES := EQ_MAIN_TAPS=$(MAIN_TAPS)
 PART := subcarrier_eq
 TOP := aarhus_eq
 PART_DIR := $(BUILD)/$(PART)
@@ -91,7 +93,7 @@ $(PART_DIR)/%: SYNTH_SCRIPT := flow/yosys/synth.tcl
 $(PART_DIR)/%: SYNTH_EXTRA :=
 
 $(TOP_DIR)/%: LEVEL := $(TOP)
-$(TOP_DIR)/%: PARAMS := MAIN_TAPS=$(MAIN_TAPS)
+$(TOP_DIR)/%: PARAMS :=
 $(TOP_DIR)/%: BLACKBOXES := $(PART)
 $(TOP_DIR)/%: MACRO_LEFS := $(RAM_LEF) $(PART_LEF)
 $(TOP_DIR)/%: MACRO_LIBS := $(RAM_LIB) $(PART_LIB_SS)
@@ -127,12 +129,12 @@ LEVEL_RTL = $(shell $(PYTHON) $(SCRIPTS)/rtl_files.py --top $(LEVEL))
 SYNTH_INPUTS = $(LEVEL_RTL) flow/yosys/synth.tcl flow/yosys/abc_speed.script $(SCRIPTS)/cell_count.py $(SYNTH_EXTRA)
 
 $(BUILD)/%/synth.stamp: FORCE $(REGFILE_LIB) $(RAM_LIB)
-	@$(STAMP) $@ --setting "$(PARAMS)" --setting "$(BLACKBOXES)" --setting "$(SS_LIBS)" $(SYNTH_INPUTS) $(YOSYS_LIBS)
+	@$(STAMP) $@ --setting "$(PARAMS)" --setting "$(DEFINES)" --setting "$(BLACKBOXES)" --setting "$(SS_LIBS)" $(SYNTH_INPUTS) $(YOSYS_LIBS)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)
 	@echo "synth: $(LEVEL) $(PARAMS)"
-	TOP=$(LEVEL) OUT_DIR=$(@D) PARAMS="$(PARAMS)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" \
+	TOP=$(LEVEL) OUT_DIR=$(@D) PARAMS="$(PARAMS)" DEFINES="$(DEFINES)" BLACKBOXES="$(BLACKBOXES)" RTL_FILES="$(RTL_FILES)" \
 	  MACRO_LIBS="$(YOSYS_LIBS)" DFF_LIB=$(DFF_LIB) ABC_SCRIPT=flow/yosys/abc_speed.script \
 	  $(YOSYS) -q -l $(@D)/synth.log -c $(SYNTH_SCRIPT)
 	$(PYTHON) $(SCRIPTS)/cell_count.py $(@D)/synth_stat.json --params "$(PARAMS)" > $(@D)/cell_count.txt
@@ -155,7 +157,7 @@ sweep: $(foreach taps,$(SWEEP_TAPS),$(BUILD)/sweep/taps$(taps)/cell_count.txt)
 
 $(BUILD)/sweep/taps%/cell_count.txt: $(RTL_FILES) flow/yosys/synth.tcl flow/yosys/abc_speed.script $(SCRIPTS)/cell_count.py $(REGFILE_LIB)
 	@mkdir -p $(@D)
-	TOP=$(PART) OUT_DIR=$(@D) PARAMS="MAIN_TAPS=$*" BLACKBOXES= RTL_FILES="$(RTL_FILES)" \
+	TOP=$(PART) OUT_DIR=$(@D) PARAMS="MAIN_TAPS=$*" DEFINES="EQ_MAIN_TAPS=$*" BLACKBOXES= RTL_FILES="$(RTL_FILES)" \
 	  MACRO_LIBS="$(REGFILE_LIB) $(RAM_LIB)" DFF_LIB=$(DFF_LIB) ABC_SCRIPT=flow/yosys/abc_speed.script \
 	  $(YOSYS) -q -l $(@D)/synth.log -c flow/yosys/synth.tcl
 	$(PYTHON) $(SCRIPTS)/cell_count.py $(@D)/synth_stat.json --params "MAIN_TAPS=$*" > $@

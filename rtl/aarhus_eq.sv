@@ -1,7 +1,6 @@
 // Aarhus-EQ top level
 
 module aarhus_eq #(
-  parameter int MAIN_TAPS      = 2,
   parameter int CHANNEL_STAGES = 2,
   parameter int SAMPLE_STAGES  = 1
 ) (
@@ -44,6 +43,8 @@ module aarhus_eq #(
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  localparam int MAIN_TAPS = eq_config::MAIN_TAPS;
 
   logic         core_root_clk;
   logic         axi_clk;
@@ -492,9 +493,7 @@ module aarhus_eq #(
     .part_sym_valid      (lane_sym_valid[0])
   );
 
-  subcarrier_eq #(
-    .MAIN_TAPS (MAIN_TAPS)
-  ) u_sc0 (
+  subcarrier_eq u_sc0 (
     .clk            (core_root_clk),
     .rst_n          (lane_rst_n[0]),
     .smp_in         (lane_smp[0]),
@@ -571,9 +570,7 @@ module aarhus_eq #(
     .part_sym_valid      (lane_sym_valid[1])
   );
 
-  subcarrier_eq #(
-    .MAIN_TAPS (MAIN_TAPS)
-  ) u_sc1 (
+  subcarrier_eq u_sc1 (
     .clk            (core_root_clk),
     .rst_n          (lane_rst_n[1]),
     .smp_in         (lane_smp[1]),
@@ -650,9 +647,7 @@ module aarhus_eq #(
     .part_sym_valid      (lane_sym_valid[2])
   );
 
-  subcarrier_eq #(
-    .MAIN_TAPS (MAIN_TAPS)
-  ) u_sc2 (
+  subcarrier_eq u_sc2 (
     .clk            (core_root_clk),
     .rst_n          (lane_rst_n[2]),
     .smp_in         (lane_smp[2]),
@@ -729,9 +724,7 @@ module aarhus_eq #(
     .part_sym_valid      (lane_sym_valid[3])
   );
 
-  subcarrier_eq #(
-    .MAIN_TAPS (MAIN_TAPS)
-  ) u_sc3 (
+  subcarrier_eq u_sc3 (
     .clk            (core_root_clk),
     .rst_n          (lane_rst_n[3]),
     .smp_in         (lane_smp[3]),

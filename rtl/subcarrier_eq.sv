@@ -1,7 +1,7 @@
 // Subcarrier equalizer partition
 
 module subcarrier_eq #(
-  parameter int MAIN_TAPS = 2
+  parameter int MAIN_TAPS = eq_config::MAIN_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -33,6 +33,7 @@ step unit_partition python3 tests/unit/partition/run_partition_test.py --threads
 step unit_estimator python3 tests/unit/estimator/run.py
 step unit_control bash tests/unit/control/run.sh
 step unit_view bash tests/unit/view/run.sh
+step unit_top python3 tests/unit/top/run.py --threads 2
 
 # Sign-off of RTL and bench, with coverage and mutants, at both levels
 step signoff_partition signoff run signoff/subcarrier_eq.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_subcarrier_eq

@@ -16,6 +16,8 @@ module aarhus_eq_tb;
   localparam logic [7:0] OP_MEASURE = 8'h04;
   localparam logic [7:0] OP_LIMIT = 8'h05;
   localparam logic [7:0] OP_FREE_END = 8'h06;
+  localparam logic [7:0] OP_ORDER = 8'h07;
+  localparam logic [7:0] OP_POWER_UP = 8'h08;
   localparam logic [7:0] OP_WRITE = 8'h10;
   localparam logic [7:0] OP_READ = 8'h11;
   localparam logic [7:0] OP_POLL = 8'h12;
@@ -28,11 +30,17 @@ module aarhus_eq_tb;
   localparam logic [7:0] OP_CORE_RESET_ASSERT = 8'h23;
   localparam logic [7:0] OP_CORE_RESET_RELEASE = 8'h24;
   localparam logic [7:0] OP_TEST_MODE = 8'h25;
+  localparam logic [7:0] OP_AXI_RESET_IN_ACCESS = 8'h26;
 
   // Write orders
   localparam int ORDER_TOGETHER = 0;
   localparam int ORDER_W_FIRST = 1;
   localparam int ORDER_AW_FIRST = 2;
+
+  // Accesses that an AXI reset meets
+  localparam int ACCESS_READ = 0;
+  localparam int ACCESS_WRITE = 1;
+  localparam int ACCESS_WRITE_BREADY = 2;
 
   // Register addresses the bench tracks
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -45,6 +53,12 @@ module aarhus_eq_tb;
   localparam int RESET_ACT_CYCLES = 5;
   localparam int ACCESS_TIMEOUT = 400;
   localparam int INITIAL_RESET_CYCLES = 24;
+  localparam int JUDGE_AFTER_RESET_FALL = 13;
+  localparam int READY_AFTER_RESET_FALL = 7;
+  // A reset of the minimum 4 core cycles spans two AXI edges, and the
+  // master may present an access at the first edge after it, so the slave's
+  // outputs must be low from the second AXI edge of any AXI reset.
+  localparam int AXI_RESET_QUIET_CYCLES = 3;
   localparam real SCAN_PERIOD_NS = 10.0;
 
   // Clocks and resets
@@ -134,6 +148,10 @@ module aarhus_eq_tb;
   string test_name;
   int cycle_limit;
   bit finished;
+  int reset_cycles;
+  bit power_up;
+  int core_judged_from;
+  int axi_judged_from;
 
   // Bench random source, independent of the simulator's seed
   logic [31:0] noise_state;
@@ -557,6 +575,67 @@ module aarhus_eq_tb;
     $display("  AXI reset released at cycle %0d", cycle);
   endtask
 
+  // AXI reset of the given core cycles, falling one AXI cycle after the
+  // address handshake of an access. The master is reset with the slave, so
+  // it drops the access, and a write's BREADY may stay high throughout.
+  task automatic axi_reset_in_access(input int kind, input logic [11:0] address, input logic [31:0] data,
+                                     input int hold);
+    bit taken;
+    int axi_cycles;
+    while (write_lock || read_lock) begin
+      to_drive_point();
+    end
+    write_lock = 1'b1;
+    read_lock = 1'b1;
+    taken = 1'b0;
+    axi_cycles = 0;
+    to_axi_drive_point();
+
+    // Present the access until its address handshake
+    while (!taken) begin
+      s_axi_arvalid = kind == ACCESS_READ;
+      s_axi_araddr = kind == ACCESS_READ ? address : noise();
+      s_axi_awvalid = kind != ACCESS_READ;
+      s_axi_wvalid = kind != ACCESS_READ;
+      s_axi_awaddr = kind != ACCESS_READ ? address : noise();
+      s_axi_wdata = kind != ACCESS_READ ? data : noise();
+      s_axi_bready = kind == ACCESS_WRITE_BREADY;
+      s_axi_rready = 1'b0;
+      to_axi_sample_point();
+      taken = kind == ACCESS_READ ? s_axi_arready === 1'b1 : (s_axi_awready === 1'b1 && s_axi_wready === 1'b1);
+      axi_cycles++;
+      if (axi_cycles > ACCESS_TIMEOUT) begin
+        fail($sformatf("access 0x%03h before the AXI reset was never taken", address));
+      end
+      to_axi_drive_point();
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    $display("  %s 0x%03h taken at cycle %0d", kind == ACCESS_READ ? "read" : "write", address, cycle);
+
+    // Reset after the next AXI edge
+    to_axi_drive_point();
+    axi_aresetn = 1'b0;
+    in_axi_reset = 1'b1;
+    axi_reset_cycle = cycle;
+    $display("  AXI reset asserted at cycle %0d for %0d core cycles", cycle, hold);
+    repeat (hold) begin
+      to_drive_point();
+    end
+    axi_aresetn = 1'b1;
+    in_axi_reset = 1'b0;
+    $display("  AXI reset released at cycle %0d", cycle);
+
+    // No response may follow
+    repeat (16) begin
+      to_axi_drive_point();
+    end
+    s_axi_bready = 1'b0;
+    write_lock = 1'b0;
+    read_lock = 1'b0;
+  endtask
+
   // Stream player: drives samples and tone from the row memory
   int segment_index;
   int measure_start;
@@ -700,7 +779,7 @@ module aarhus_eq_tb;
       return;
     end
     if (in_axi_reset) begin
-      if (cycle >= axi_reset_cycle + 2 * RESET_ACT_CYCLES + 2) begin
+      if (cycle >= axi_reset_cycle + AXI_RESET_QUIET_CYCLES) begin
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0
             || s_axi_rvalid !== 1'b0) begin
           fail($sformatf("AXI reset: slave outputs expected low, got awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -760,16 +839,93 @@ module aarhus_eq_tb;
     r_count += int'(s_axi_rready && s_axi_rvalid === 1'b1);
   endtask
 
+  // Order of numbered words. A word carries its number in the earlier X and
+  // Y samples of every subcarrier (I the low byte, Q the high byte), and
+  // taps that pass those samples alone return it doubled in the symbols.
+  bit order_on;
+  int order_first;
+  int order_last;
+  int order_seen;
+  int order_skipped;
+  int order_gaps;
+
+  function automatic int symbol_number(input logic [19:0] symbol, output bit valid);
+    logic [9:0] re;
+    logic [9:0] im;
+    re = symbol[9:0];
+    im = symbol[19:10];
+    valid = re[0] === 1'b0 && im[0] === 1'b0 && re[9] === re[8] && im[9] === im[8];
+    return int'({im[8:1], re[8:1]});
+  endfunction
+
+  task automatic check_order();
+    int number;
+    int other;
+    bit valid;
+    if (!order_on || sym_valid !== 1'b1) begin
+      return;
+    end
+    number = symbol_number(sym_data[19:0], valid);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int half = 0; half < 2; half++) begin
+        other = symbol_number(sym_data[40 * slice + 20 * half +: 20], valid);
+        if (!valid || other != number) begin
+          fail($sformatf("subcarrier %0d %s symbol 0x%05h is not word %0d doubled", slice, half ? "Y" : "X",
+                         sym_data[40 * slice + 20 * half +: 20], number));
+        end
+      end
+    end
+    if (order_seen == 0 && number != order_first) begin
+      fail($sformatf("first numbered word out is %0d, expected %0d", number, order_first));
+    end
+    if (order_seen > 0 && number <= order_last) begin
+      fail($sformatf("word %0d left after word %0d", number, order_last));
+    end
+    if (order_seen > 0 && number > order_last + 1) begin
+      order_gaps++;
+      order_skipped += number - order_last - 1;
+      $display("  words %0d to %0d skipped at cycle %0d", order_last + 1, number - 1, cycle);
+    end
+    order_last = number;
+    order_seen++;
+  endtask
+
+  task automatic order_start(input int first);
+    order_on = 1'b1;
+    order_first = first;
+    order_last = first - 1;
+    order_seen = 0;
+    order_skipped = 0;
+    order_gaps = 0;
+  endtask
+
+  // Every word up to the last leaves, less one skipped run of the given length
+  task automatic order_stop(input int last, input int skipped);
+    order_on = 1'b0;
+    if (order_seen == 0 || order_last != last) begin
+      fail($sformatf("numbered words end at %0d, expected %0d", order_last, last));
+    end
+    if (order_skipped != skipped || order_gaps != int'(skipped > 0)) begin
+      fail($sformatf("%0d words skipped in %0d runs, expected %0d in %0d", order_skipped, order_gaps, skipped,
+                     int'(skipped > 0)));
+    end
+    $display("  %0d numbered words left in order, %0d skipped", order_seen, order_skipped);
+  endtask
+
   // Every check of one core cycle
   task automatic check_cycle();
     // Judge nothing before the initial reset has acted, because gate-level
-    // runs start from random states.
-    if (cycle < -INITIAL_RESET_CYCLES / 2) begin
+    // runs start from random states. After a power-up reset of the minimum
+    // length the AXI port is judged from the release.
+    if (cycle >= axi_judged_from) begin
+      check_axi();
+    end
+    if (cycle < core_judged_from) begin
       return;
     end
     check_ready();
     check_symbols();
-    check_axi();
+    check_order();
     if (measuring) begin
       measure_valid += int'(sym_valid === 1'b1);
     end
@@ -841,6 +997,16 @@ module aarhus_eq_tb;
         OP_FREE_END: begin
           free_until = cycle + int'(a);
         end
+        OP_ORDER: begin
+          if (flags[0] == 1'b0) begin
+            order_start(int'(a));
+          end
+          else begin
+            order_stop(int'(a), int'(b));
+          end
+        end
+        OP_POWER_UP: begin
+        end
         OP_WRITE: begin
           axi_write(a[11:0], b, order, int'(aux), flags[1:0], 1'b0);
         end
@@ -878,6 +1044,9 @@ module aarhus_eq_tb;
         OP_AXI_RESET: begin
           axi_reset(int'(a));
         end
+        OP_AXI_RESET_IN_ACCESS: begin
+          axi_reset_in_access(int'(flags[1:0]), a[11:0], b, int'(aux));
+        end
         OP_EXPECT_SLVERR: begin
           if (slverr_count < int'(a) || slverr_count > int'(b)) begin
             fail($sformatf("%0d accesses answered SLVERR by a core reset, expected %0d to %0d", slverr_count, int'(a), int'(b)));
@@ -909,7 +1078,6 @@ module aarhus_eq_tb;
   // Load the case and run it
   initial begin
     finished = 1'b0;
-    cycle = -INITIAL_RESET_CYCLES - 1;
     cycle_limit = 200000;
     noise_state = 32'h2545_F491;
     axi_aclk = 1'b0;
@@ -934,7 +1102,6 @@ module aarhus_eq_tb;
     in_core_reset = 1'b1;
     in_axi_reset = 1'b1;
     core_reset_cycle = -2000000;
-    axi_reset_cycle = -INITIAL_RESET_CYCLES - 1;
     axi_abort = 1'b0;
     write_busy = 0;
     read_busy = 0;
@@ -944,7 +1111,6 @@ module aarhus_eq_tb;
     run_bit = 1'b0;
     bist_active = 1'b0;
     bist_ready_rose = 1'b0;
-    ready_free_until = -INITIAL_RESET_CYCLES + RESET_ACT_CYCLES + 1;
     ready_mode = READY_FIXED;
     ready_value = 1'b0;
     segment_index = 0;
@@ -959,6 +1125,7 @@ module aarhus_eq_tb;
     r_count = 0;
     b_stalled = 1'b0;
     r_stalled = 1'b0;
+    order_on = 1'b0;
 
     // Read the case files
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -980,7 +1147,25 @@ module aarhus_eq_tb;
     if (cmd_mem[0][127:120] == OP_END) begin
       fail({"no commands in tests/cases/", test_name, ".cmd.hex"});
     end
+
+    // Set the length of the reset from power-up, before the first clock edge
+    power_up = 1'b0;
+    reset_cycles = INITIAL_RESET_CYCLES + 1;
+    for (int i = 0; i < CMD_MAX && cmd_mem[i][127:120] != OP_END; i++) begin
+      if (cmd_mem[i][127:120] == OP_POWER_UP) begin
+        power_up = 1'b1;
+        reset_cycles = int'(cmd_mem[i][95:64]);
+      end
+    end
+    cycle = -reset_cycles;
+    axi_reset_cycle = cycle;
+    ready_free_until = cycle + READY_AFTER_RESET_FALL;
+    core_judged_from = cycle + JUDGE_AFTER_RESET_FALL;
+    axi_judged_from = power_up ? 0 : core_judged_from;
     $display("[%0d] %s: period %.3f ns", cycle, test_name, period_ns);
+    if (power_up) begin
+      $display("[%0d] %s: both resets held from power-up for %0d cycles", cycle, test_name, reset_cycles);
+    end
 
     // Hold both resets, then release them on an AXI edge
     while (cycle < 0) begin

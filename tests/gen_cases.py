@@ -122,6 +122,8 @@ OP_MESSAGE = 0x03
 OP_MEASURE = 0x04
 OP_LIMIT = 0x05
 OP_FREE_END = 0x06
+OP_ORDER = 0x07
+OP_POWER_UP = 0x08
 OP_WRITE = 0x10
 OP_READ = 0x11
 OP_POLL = 0x12
@@ -134,11 +136,20 @@ OP_EXPECT_SLVERR = 0x22
 OP_CORE_RESET_ASSERT = 0x23
 OP_CORE_RESET_RELEASE = 0x24
 OP_TEST_MODE = 0x25
+OP_AXI_RESET_IN_ACCESS = 0x26
 
 ORDER_TOGETHER = 0
 ORDER_W_FIRST = 1
 ORDER_AW_FIRST = 2
 START_NOW = 0x40
+
+# Accesses that an AXI reset meets
+ACCESS_READ = 0
+ACCESS_WRITE = 1
+ACCESS_WRITE_BREADY = 2
+
+# Shortest reset that the interface allows, in core cycles
+RESET_MIN_CYCLES = 4
 
 SEGMENT_READY = 1
 FREE = 0x10
@@ -671,6 +682,26 @@ class Case:
         self.command(OP_AXI_RESET, axi_cycles, note=f"AXI reset for {axi_cycles} AXI cycles")
         self.clock += 2 * axi_cycles + ACCESS_CYCLES
 
+    def axi_reset_in_access(self, kind, address, data=0, cycles=RESET_MIN_CYCLES):
+        """AXI reset one AXI cycle after an access's handshake; the core still carries out a write."""
+        names = {ACCESS_READ: "read", ACCESS_WRITE: "write", ACCESS_WRITE_BREADY: "write with BREADY high"}
+        self.command(OP_AXI_RESET_IN_ACCESS, address, data, flags=kind, aux=cycles,
+                     note=f"AXI reset for {cycles} cycles in a {names[kind]} of {NAMES[address]}")
+        self.clock += ACCESS_CYCLES + cycles + 2 * 16 + 8
+        if kind != ACCESS_READ:
+            self.advance(self.clock)
+            self.apply_write(address, data)
+
+    def power_up(self, cycles=RESET_MIN_CYCLES):
+        """Hold both resets from power-up for a number of core cycles instead of the bench's default."""
+        self.command(OP_POWER_UP, cycles, note=f"both resets for {cycles} cycles from power-up")
+
+    def order_start(self, first=0):
+        self.command(OP_ORDER, first, note=f"numbered words from {first}")
+
+    def order_stop(self, last, skipped):
+        self.command(OP_ORDER, last, skipped, flags=1, note=f"numbered words end at {last}, {skipped} skipped")
+
     def measure(self, stop):
         self.command(OP_MEASURE, flags=1 if stop else 0, note="measure stop" if stop else "measure start")
 
@@ -972,6 +1003,9 @@ def build_core_reset(case):
 
 
 def build_axi_reset(case):
+    # Both resets for the minimum length from power-up, and the first write
+    # presented from the first AXI edge after the release
+    case.power_up()
     case.message("AXI reset")
     case.write(CTRL, RUN | DD_FORCE)
     marker_word = 0x1111222233334444
@@ -1006,6 +1040,17 @@ def build_axi_reset(case):
     for address in (CTRL, ALIGN, STEP, ACQ_LEN, EST_FCW, XFER):
         case.read(address)
     case.wait_until(max(case.clock, end))
+
+    # Resets of the minimum length one AXI cycle after a handshake. Nothing
+    # may be answered, and the discarded write still reaches the register.
+    case.message("short resets")
+    case.axi_reset_in_access(ACCESS_READ, ID)
+    case.read(ID)
+    case.axi_reset_in_access(ACCESS_WRITE, BLIND_THR, 0x0AA)
+    case.read(BLIND_THR)
+    case.axi_reset_in_access(ACCESS_WRITE_BREADY, BLIND_THR, 0x0CC)
+    case.read(BLIND_THR)
+    case.read(STATUS)
     return ""
 
 
@@ -1485,7 +1530,86 @@ def build_align(case):
     words = [[word] * 4 for word in single]
     valids = [int(value) for value in rng.random(count) < 0.7]
     case.stream(words, valids, jitter_tone(case, count, depth_deg=8.0), everything(count))
-    return ""
+    return build_align_lower_raise(case)
+
+
+def numbered_word(number, rng):
+    """A word whose earlier X and Y samples carry its number, I the low byte and Q the high byte."""
+    low = ((number & 0xFF) ^ 0x80) - 0x80
+    high = (((number >> 8) & 0xFF) ^ 0x80) - 0x80
+    later = [tuple(int(value) for value in rng.integers(-128, 128, 2)) for _ in range(2)]
+    return part.pack_word((low, high), later[0], (low, high), later[1])
+
+
+def symbol_numbers(data):
+    """Word number of each field of a symbol word of numbered words, or None where a field is not one."""
+    numbers = []
+    for s in range(4):
+        for index in (0, 2):
+            re, im = symbol_fields(data, s)[index:index + 2]
+            if re % 2 or im % 2 or not -256 <= re < 256 or not -256 <= im < 256:
+                numbers.append(None)
+            else:
+                numbers.append(((re // 2) & 0xFF) | (((im // 2) & 0xFF) << 8))
+    return numbers
+
+
+def build_align_lower_raise(case):
+    """ALIGN lowered from 63 to 2 and raised again within 64 cycles, on numbered words.
+
+    The bench writes ALIGN 2 while word 200 is taken and ALIGN 63 five
+    cycles after that write's response. Its own check of the numbers
+    requires every word to leave once and in order, with exactly the words
+    that the lowering skips missing. The model takes the writes at the
+    cycles that the bench sees, so the symbols of the window are free.
+    """
+    rng = case.rng
+    case.drain()
+    case.message("lower raise")
+    case.write(CTRL, RUN | DD_FORCE | HOLD)
+    for s in range(4):
+        case.write_taps(s, identity_taps())
+    case.write(ALIGN, 63)
+    count = 400
+    lower_write = 200
+    lower, higher = 214, 232
+    words = [[numbered_word(n, rng)] * 4 for n in range(count)]
+    tones = jitter_tone(case, count)
+
+    # Model the stream with the two ALIGN writes at their responses
+    start = case.clock + SETTLE
+    end = start + count + FLUSH
+    case.order_start(0)
+    case.free_window(start, end)
+    first = len(case.symbols)
+    case.stream(words[:lower], everything(lower), tones[:lower], everything(lower), start=start, wait=False)
+    case.model.write_register(ALIGN, 2)
+    case.stream(words[lower:higher], everything(higher - lower), tones[lower:higher], everything(higher - lower),
+                start=start + lower, wait=False, scheduled=False)
+    case.model.write_register(ALIGN, 63)
+    case.stream(words[higher:], everything(count - higher), tones[higher:], everything(count - higher),
+                start=start + higher, wait=False, scheduled=False)
+    case.wait_until(start + lower_write)
+    case.command(OP_WRITE, ALIGN, 2, note="write ALIGN 2 while word 200 is taken")
+    case.pause(5)
+    case.command(OP_WRITE, ALIGN, 63, note="write ALIGN 63 five cycles after the response")
+    case.wait_until(end)
+
+    # The model's own output must meet the rule that the bench applies
+    case.collect()
+    numbers = []
+    for _, _, data in case.symbols[first:]:
+        fields = symbol_numbers(data)
+        if len(set(fields)) != 1 or fields[0] is None:
+            raise ValueError(f"align: a symbol word of numbered words decodes as {fields}")
+        numbers.append(fields[0])
+    gaps = [(a, b) for a, b in zip(numbers, numbers[1:]) if b != a + 1]
+    skipped = sum(b - a - 1 for a, b in gaps)
+    if numbers[0] != 0 or numbers[-1] != count - 1 or len(gaps) != 1 or skipped != 63 - 2:
+        raise ValueError(f"align: the model's numbered words start at {numbers[0]}, end at {numbers[-1]} "
+                         f"and jump at {gaps}")
+    case.order_stop(count - 1, skipped)
+    return f"words {gaps[0][0] + 1} to {gaps[0][1] - 1} skipped in the model"
 
 
 def build_tone_phase(case):
@@ -1567,6 +1691,44 @@ def build_tone_phase(case):
     return f"{case.model.saturations} saturated tau values"
 
 
+def build_main_taps(case):
+    """Adaptation, tap window, presets and bank C at the size that the case is built with."""
+    rng = case.rng
+    case.message(f"adapt at {MAIN_TAPS}")
+    case.write(CTRL, RUN | DD_FORCE)
+    count = 300
+    case.stream(decision_streams(case, count), everything(count), jitter_tone(case, count), everything(count))
+    case.write(CTRL, RUN | DD_FORCE | HOLD)
+    for s in range(4):
+        case.read_taps(s, case.model.taps(s))
+
+    # Every tap word through the window, then a stream through those taps
+    case.message("tap window")
+    sets = [random_taps(rng, 1500) for _ in range(4)]
+    for s in range(4):
+        case.write_taps(s, sets[s])
+    for s in range(4):
+        case.read_taps(s, sets[s])
+    count = 200
+    case.stream(random_words(rng, count), everything(count), jitter_tone(case, count), everything(count))
+
+    # A preset into partition 1, and a set of partition 2 through bank C
+    case.message("transfers")
+    preset = random_taps(rng, 1500)
+    case.write_preset(3, preset)
+    case.transfer(XFER_LOAD_P, s=1, preset=3)
+    case.read_taps(1, preset)
+    for slot in (0, 1):
+        case.write_bank_word(BANK_C, 32 * 2 + 16 * slot + 15, 0)
+        case.bank_c[32 * 2 + 16 * slot + 15] = 0
+    case.transfer(XFER_STORE, s=2)
+    case.write_taps(2, random_taps(rng, 1500))
+    case.transfer(XFER_LOAD_C, s=2)
+    case.read_taps(2, sets[2])
+    case.stream(random_words(rng, count), everything(count), jitter_tone(case, count), everything(count))
+    return ""
+
+
 # Runs in the order of design.json; the plusargs of each are in bench_plusargs()
 # Bank P is the only macro that no other run fails, so its fault shows the path to bit 0.
 BIST_FAULTS = {
@@ -1597,6 +1759,18 @@ RUNS = [
 ]
 
 
+# Cases of the top-level unit test at other sizes, outside the sign-off bench
+SIZED_RUNS = [
+    ("main_taps4", 4, "adaptation, tap window, presets and bank C with MAIN_TAPS 4", build_main_taps),
+]
+
+
+def set_main_taps(value):
+    global MAIN_TAPS, NTAP
+    MAIN_TAPS = value
+    NTAP = part.ntap(value)
+
+
 def bench_plusargs():
     entries = []
     for name, _, _ in RUNS:
@@ -1612,10 +1786,13 @@ def main():
     parser.add_argument("--only", nargs="*", help="runs to generate")
     arguments = parser.parse_args()
     total_rows = 0
-    for index, (name, description, build) in enumerate(RUNS):
+    default_taps = MAIN_TAPS
+    runs = [(name, default_taps, description, build) for name, description, build in RUNS] + SIZED_RUNS
+    for index, (name, main_taps, description, build) in enumerate(runs):
         if arguments.only and name not in arguments.only:
             continue
         started = time.time()
+        set_main_taps(main_taps)
         case = Case(name, description, seed=1000 + index)
         note = build(case)
         case.finish()
@@ -1623,6 +1800,7 @@ def main():
         total_rows += rows
         print(f"{name}: {case.clock} cycles, {rows} sample rows, {symbols} symbol words, "
               f"{len(case.commands)} commands, {time.time() - started:.1f} s {note}".rstrip(), flush=True)
+    set_main_taps(default_taps)
     size = sum(path.stat().st_size for path in CASES.glob("*.hex"))
     print(f"tests/cases: {size / 1e6:.2f} MB")
     for miss in MISSES:

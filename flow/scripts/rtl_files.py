@@ -25,7 +25,7 @@ if args.top:
     for name in files:
         with open(name) as handle:
             text = re.sub(r"//.*", "", handle.read())
-        for module in re.findall(r"^\s*module\s+(\w+)", text, re.M):
+        for module in re.findall(r"^\s*(?:module|package)\s+(\w+)", text, re.M):
             defined[module] = name
         bodies[name] = text
     if args.top not in defined:
@@ -37,7 +37,9 @@ if args.top:
         if name in keep:
             continue
         keep.append(name)
-        for used in re.findall(r"^\s*(\w+)\s*(?:#\s*\(|\w+\s*\()", bodies[name], re.M):
+        used_names = re.findall(r"^\s*(\w+)\s*(?:#\s*\(|\w+\s*\()", bodies[name], re.M)
+        used_names += re.findall(r"\b(\w+)::", bodies[name])
+        for used in used_names:
             if used in defined and defined[used] not in keep:
                 pending.append(used)
     files = [name for name in files if name in keep]

@@ -17,6 +17,9 @@ set slang_args [list -D SYNTHESIS --ignore-assertions --threads $::env(THREADS) 
 foreach param $::env(PARAMS) {
     lappend slang_args -G $param
 }
+foreach define $::env(DEFINES) {
+    lappend slang_args -D $define
+}
 foreach module $::env(BLACKBOXES) {
     lappend slang_args --blackboxed-module $module
 }

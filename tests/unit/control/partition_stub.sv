@@ -1,11 +1,7 @@
 // Partition stand-in for the control unit test
 
-`ifndef STUB_MAIN_TAPS
-`define STUB_MAIN_TAPS 3
-`endif
-
 module subcarrier_eq #(
-  parameter int MAIN_TAPS = `STUB_MAIN_TAPS
+  parameter int MAIN_TAPS = eq_config::MAIN_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -9,7 +9,7 @@ out=build/control/unit
 mkdir -p "$out"
 
 control=(
-  rtl/eq_clock_mux.sv rtl/eq_clock_gate.sv rtl/eq_reset_sync.sv
+  rtl/eq_config.sv rtl/eq_clock_mux.sv rtl/eq_clock_gate.sv rtl/eq_reset_sync.sv
   rtl/eq_pipeline.sv rtl/eq_channel.sv rtl/eq_scan_lockup.sv rtl/eq_axi_slave.sv rtl/eq_register_file.sv
   rtl/eq_pbus_arbiter.sv rtl/eq_transfer_engine.sv rtl/eq_bank_collar.sv
   rtl/eq_ram_128x64.sv rtl/eq_tap_banks.sv rtl/eq_mbist.sv rtl/aarhus_eq.sv
@@ -39,10 +39,10 @@ build() {
   fi
 }
 
-build stub -DSTUB_PARTITION "${control[@]}" "${stand_ins[@]}" tests/unit/control/tb_control.sv
-build stub2 -DSTUB_PARTITION -DSTUB_MAIN_TAPS=2 -GMAIN_TAPS=2 "${control[@]}" "${stand_ins[@]}" tests/unit/control/tb_control.sv
-build stub4 -DSTUB_PARTITION -DSTUB_MAIN_TAPS=4 -GMAIN_TAPS=4 "${control[@]}" "${stand_ins[@]}" tests/unit/control/tb_control.sv
-build real -GMAIN_TAPS=2 "${control[@]}" "${partition[@]}" "${estimator[@]}" tests/unit/control/tb_control.sv
+build stub -DSTUB_PARTITION -DEQ_MAIN_TAPS=3 "${control[@]}" "${stand_ins[@]}" tests/unit/control/tb_control.sv
+build stub2 -DSTUB_PARTITION -DEQ_MAIN_TAPS=2 "${control[@]}" "${stand_ins[@]}" tests/unit/control/tb_control.sv
+build stub4 -DSTUB_PARTITION -DEQ_MAIN_TAPS=4 "${control[@]}" "${stand_ins[@]}" tests/unit/control/tb_control.sv
+build real -DEQ_MAIN_TAPS=2 "${control[@]}" "${partition[@]}" "${estimator[@]}" tests/unit/control/tb_control.sv
 
 failed=0
 

@@ -2,10 +2,9 @@
 
 `timescale 1ps / 1ps
 
-module tb_control #(
-  parameter int MAIN_TAPS = 3
-);
+module tb_control;
 
+  localparam int MAIN_TAPS = eq_config::MAIN_TAPS;
   localparam int NTAP      = 4 * (MAIN_TAPS + 2);
   localparam int WORDS     = NTAP / 2;
   localparam int HALF      = 470;
@@ -63,9 +62,7 @@ module tb_control #(
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
 
-  aarhus_eq #(
-    .MAIN_TAPS (MAIN_TAPS)
-  ) dut (
+  aarhus_eq dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .axi_aclk      (axi_aclk),

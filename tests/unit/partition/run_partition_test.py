@@ -20,7 +20,7 @@ from model import channel  # noqa: E402
 BUILD = os.path.join(ROOT, "build", "partition", "unit")
 KIT_CELLS = "/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 RTL = [
-    "rtl/sc_csa_tree.sv", "rtl/sc_dot_csa.sv", "rtl/sc_round_shift.sv",
+    "rtl/eq_config.sv", "rtl/sc_csa_tree.sv", "rtl/sc_dot_csa.sv", "rtl/sc_round_shift.sv",
     "rtl/sc_fir_butterfly.sv", "rtl/sc_tau_scale.sv", "rtl/sc_slicer.sv",
     "rtl/sc_blind_bound.sv", "rtl/sc_renorm.sv", "rtl/sc_step_terms.sv",
     "rtl/sc_tap_cell.sv", "rtl/sc_tap_array.sv", "rtl/sc_control.sv",
@@ -237,7 +237,53 @@ def scenarios(main_taps):
     s.read_all_taps(ntap)
     s.gap(5)
     out["line_clock_stops"] = s
+
+    # ALIGN lowered from 63 to 2 and raised again 18 cycles later, on a
+    # numbered word in every cycle with the reset taps and HOLD
+    s = Stimulus(19)
+    s.reset()
+    s.bus(1, 0x84, 63)
+    s.bus(1, 0x80, (1 << 1) | (1 << 4))
+    s.gap(4)
+    s.expect["numbered_from"] = len(s.cycles)
+    for number in range(400):
+        entry = idle() | {"smp_in": numbered_word(number, s.rng), "smp_in_valid": 1}
+        if number in (214, 232):
+            entry |= {"pbus_sel": 1, "pbus_we": 1, "pbus_addr": 0x84, "pbus_wdata": 2 if number == 214 else 63}
+        s.cycles.append(entry)
+    s.gap(100)
+    out["align_lower_raise"] = s
     return out
+
+
+def numbered_word(number, rng):
+    """Earlier X and Y samples carry the number, I the low byte and Q the high byte."""
+    low = ((number & 0xFF) ^ 0x80) - 0x80
+    high = (((number >> 8) & 0xFF) ^ 0x80) - 0x80
+    later = [(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(2)]
+    return partition.pack_word((low, high), later[0], (low, high), later[1])
+
+
+def word_order(name, responses, first_cycle):
+    """Every numbered word leaves once and in order, with one run of 61 skipped by lowering ALIGN from 63 to 2."""
+    numbers = []
+    for cycle in range(first_cycle, len(responses)):
+        if responses[cycle][1] != 1:
+            continue
+        fields = partition.unpack_symbol(responses[cycle][0])
+        number = ((fields[0] // 2) & 0xFF) | (((fields[1] // 2) & 0xFF) << 8)
+        numbers.append(number)
+    errors = []
+    for before, after in zip(numbers, numbers[1:]):
+        if after <= before:
+            errors.append("%s word %d left after word %d" % (name, after, before))
+            break
+    jumps = [(before, after) for before, after in zip(numbers, numbers[1:]) if after > before + 1]
+    skipped = sum(after - before - 1 for before, after in jumps)
+    if not numbers or numbers[0] != 0 or numbers[-1] != 399 or len(jumps) != 1 or skipped != 61:
+        errors.append("%s words %s to %s left with %d skipped in the runs %s, expected 0 to 399 with 61 in one run" % (
+            name, numbers[0] if numbers else None, numbers[-1] if numbers else None, skipped, jumps))
+    return errors
 
 
 def write_stimulus(path, cycles):
@@ -337,6 +383,10 @@ def compare(name, stimulus, responses, main_taps):
             errors.append("%s bist_fail not raised exactly 3 cycles after the failing read" % name)
         if responses[fail_cycle + 8][6] != 0:
             errors.append("%s bist_fail not cleared with bist_en low" % name)
+
+    # Word order by the interface's rule, apart from the model
+    if "numbered_from" in stimulus.expect:
+        errors.extend(word_order(name, responses, stimulus.expect["numbered_from"]))
 
     # Loop length seen at the ports
     if "lone_word_cycle" in stimulus.expect:
