@@ -67,15 +67,18 @@ background signoff_partition signoff run signoff/subcarrier_eq.toml -j 4 --out b
 background checks_partition make -f checks/checks.mk scan-shift-subcarrier_eq four-state-subcarrier_eq
 step flow_top make -f flow/flow.mk gds-aarhus_eq THREADS="$threads"
 step floorplan_final make -f flow/flow.mk check-final-top check-final-top-case THREADS=2
-collect signoff_partition checks_partition
 
-# The top's sign-off beside its scan shift, four-state and memory BIST runs on the final netlists
+# The top's sign-off and flat timing beside the partition's sign-off, the hand-off views, and the
+# scan shift, four-state and memory BIST runs on the final netlists
 background checks_top make -f checks/checks.mk scan-shift-aarhus_eq four-state-aarhus_eq
 background bist_final make -f checks/checks.mk bist-final
+background handoff make -f flow/flow.mk handoff THREADS=2
 step signoff_top signoff run signoff/aarhus_eq.toml -j "$threads" --out build/signoff/aarhus_eq
 step flat_timing make -f checks/targets.mk flat-sta
-step handoff make -f flow/flow.mk handoff handoff-check THREADS=2
-collect checks_top bist_final
+collect signoff_partition checks_partition checks_top bist_final handoff
+
+# The read-back never builds a view, so it runs after the views are built
+step handoff_check make -f flow/flow.mk handoff-check THREADS=2
 step targets make -f checks/targets.mk targets
 
 if [ "$failed" -gt 0 ]; then
