@@ -63,3 +63,35 @@ not worked on further. The record was written from this run, so
 ``runs/signoff.csv`` holds its figures. The partition's flow took 3 h 1
 min at 10 threads, against 1 h 51 min for ``route-10`` on the machine of
 release 1.0. Its detailed route alone took 49 min against 31 min.
+
+Top (``final-top-11``)
+----------------------
+
+The top's synthesis gives 31,082 cells against 31,475 in release 1.0. The
+AXI reset's gate and the configuration package change little logic, but
+the mapping of the whole level moved with them. The top was built on
+``route-11``'s views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``final-top-10`` (release 1.0)
+     - ``final-top-11``
+   * - Placement, worst setup
+     - -7.11 ps
+     - -1.89 ps
+   * - Global route, setup after repair
+     - +22.17 ps, no overflow
+     - +22.00 ps, no overflow
+   * - First repair stage, FF hold after
+     - +6.7 ps
+     - +9.5 ps (-11.4 ps before)
+   * - Second repair stage, ``shift`` at FF, hold before
+     - not recorded
+     - -16.1 ps, 1,525 cells added or resized
+
+The detailed route ended with 0 violations in 44 minutes. The second
+repair stage's own route of the level was still running when these records
+were committed, so the finish stage, the top's sign-off and flat timing
+have not run on this layout.
