@@ -90,8 +90,11 @@ the mapping of the whole level moved with them. The top was built on
    * - Second repair stage, ``shift`` at FF, hold before
      - not recorded
      - -16.1 ps, 1,525 cells added or resized
+   * - Second repair stage, ``func`` at FF, setup and hold after
+     - +108.7 ps, +17.9 ps
+     - +132.2 ps, +18.0 ps
 
-The detailed route ended with 0 violations in 44 minutes. The second
-repair stage's own route of the level was still running when these records
-were committed, so the finish stage, the top's sign-off and flat timing
-have not run on this layout.
+The detailed route ended with 0 violations in 44 minutes. The finish stage
+(threshold swaps on flat timing, fill, extraction) was running when these
+records were committed, so the top's sign-off and flat timing have not run
+on this layout.
