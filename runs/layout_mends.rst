@@ -98,8 +98,8 @@ The detailed route ended with 0 violations in 44 minutes, and the flow
 took about 3 h 55 min at 10 threads (routing stages at 12).
 
 The top's sign-off (``signoff-top-16``, ``--record``, -j 11) was still
-running when these records were committed. Every check that had ended
-passed except one::
+running when these records were committed, with only DRC left. Every
+check that had ended passed except one::
 
     FAIL  electrical   7 of 13 items passed, 152 s
         fail slew/func/SS: 1 pins over; worst u_channel3.u_bist_command.stage[9]$_DFF_P_/D 0.3275 ns (at most 0.32)
@@ -109,11 +109,12 @@ The pin is the D input of a BIST command stage of channel 3. Its path was
 not read in this session, and the finish stage's slew swaps did not mend
 it. It stands in ``signoff/pending`` and is the
 next mend, by a driver resize or buffer in the finish stage. Flat timing
-(``flat-sta-12``) passed in the sessions that ended::
+(``flat-sta-12``) passed in all four sessions::
 
     flat-sta: PASS func ss: setup WNS 5.7 TNS 0.0, hold WNS 8.9 TNS 0.0 ps, 0 unannotated, propagated clocks
     flat-sta: PASS func ff: setup WNS 138.3 TNS 0.0, hold WNS 4.5 TNS 0.0 ps, 0 unannotated, propagated clocks
     flat-sta: PASS shift ss: setup WNS 1418.7 TNS 0.0, hold WNS 8.9 TNS 0.0 ps, 0 unannotated, propagated clocks
+    flat-sta: PASS shift ff: setup WNS 2681.2 TNS 0.0, hold WNS 4.5 TNS 0.0 ps, 0 unannotated, propagated clocks
 
 The floorplan check on the routed top passed, and its bad case failed as
 it should. Scan shift, four-state, final-netlist BIST, the hand-off views
