@@ -91,6 +91,11 @@ lets you try the top's placement and tree before the partition is routed.
      - ``eco2_1.odb`` to ``eco2_3.odb``, ``eco2.odb``
      - Slew and hold repair in ``func`` and ``shift`` at SS and FF, one
        session each, and a new route of the level
+   * - slew_buffer (top)
+     - ``slew_buffer_pick.tcl``, ``slew_buffer.tcl``
+     - ``slew_buffer.odb``
+     - Buffers halfway along routed wires that alone make a load's slew
+       over 300 ps at SS; the changed nets routed again
    * - finish
      - ``slew_swap.tcl``, ``setup_swap.tcl`` (top), ``finish.tcl``,
        ``reroute.tcl``
@@ -423,6 +428,21 @@ loaded, hold on paths to and from ``axi_clk`` is not repaired
 (``axi_hold_free.tcl``): with the mixed latency, a capture at FF read
 264 ps late in run ``cts-top-20``, and repair padded those paths by as
 much. The single-corner sessions of this stage repair them.
+
+The ``slew_buffer`` stage (top only) mends loads whose slew the routed
+wire makes, which no flavour swap can. The route of ``eco2`` can leave a
+long net on a detour: in ``final-top-11`` a BUFx16f below ``u_sc3`` drove
+a flop above it round the partition's west side, and sign-off read
+327.5 ps at that flop against 320 ps (``signoff-top-16``).
+``slew_buffer_pick.tcl`` extracts the database at SS and lists each load
+pin over 300 ps whose driver's own slew is under half of the pin's.
+``slew_buffer.tcl`` puts a BUFx6f halfway along the line from driver to
+load, legalizes it with every other cell locked, and routes the changed
+nets among the other wires on new guides, while every other net keeps the
+guides its wires were routed on. The two run in separate sessions because
+extraction drops the router's patches from the database in memory: a
+route after it met 358,354 violations at a fifth of its first pass (runs
+``slew-buffer-1`` and ``slew-buffer-2``).
 
 Detailed route, fill and views
 ------------------------------

@@ -45,7 +45,7 @@ export PERIOD_PS := 941
 
 .PHONY: handoff views-aarhus_eq bump-sources all flow-ci synth floorplan pdn drop place sweep early check check-case check-sdc check-sdc-case lib FORCE
 .PHONY: synth-subcarrier_eq floorplan-subcarrier_eq pdn-subcarrier_eq place-subcarrier_eq cts-subcarrier_eq groute-subcarrier_eq route-subcarrier_eq eco-subcarrier_eq finish-subcarrier_eq gds-subcarrier_eq views-subcarrier_eq
-.PHONY: synth-aarhus_eq floorplan-aarhus_eq pdn-aarhus_eq place-aarhus_eq cts-aarhus_eq groute-aarhus_eq route-aarhus_eq eco-aarhus_eq eco2-aarhus_eq finish-aarhus_eq gds-aarhus_eq
+.PHONY: synth-aarhus_eq floorplan-aarhus_eq pdn-aarhus_eq place-aarhus_eq cts-aarhus_eq groute-aarhus_eq route-aarhus_eq eco-aarhus_eq eco2-aarhus_eq slew-buffer-aarhus_eq finish-aarhus_eq gds-aarhus_eq
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -347,19 +347,32 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/eco2.stamp
 	ECO_CORNER=ff ECO_MODE=shift ECO_IN=eco2_2 ECO_OUT=eco2_3 ECO_ROUTE=0 $(eco2_run) 2>&1 | tee $(@D)/eco2_ff_shift.log; test $${PIPESTATUS[0]} -eq 0
 	ECO_CORNER=ff ECO_MODE=func ECO_IN=eco2_3 ECO_OUT=eco2 ECO_ROUTE=1 $(eco2_run) 2>&1 | tee $(@D)/eco2_ff_func.log; test $${PIPESTATUS[0]} -eq 0
 
+# Buffers on the top's long wires over the slew limit after the second repair's route
+slew-buffer-$(TOP): $(TOP_DIR)/slew_buffer.odb
+
+$(TOP_DIR)/slew_buffer.stamp: $(TOP_DIR)/eco2.odb FORCE
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS)" $(ROUTE_STAMP) \
+	  $(@D)/eco2.odb flow/constraints/$(LEVEL).func.sdc $(SCRIPTS)/slew_buffer_pick.tcl $(SCRIPTS)/slew_buffer.tcl $(SCRIPTS)/layer_rc.tcl
+
+$(TOP_DIR)/slew_buffer.odb: $(TOP_DIR)/slew_buffer.stamp
+	@echo "slew_buffer: $(LEVEL)"
+	$(openroad_run) $(SCRIPTS)/slew_buffer_pick.tcl > $(@D)/slew_buffer_pick.log 2>&1 || (tail -20 $(@D)/slew_buffer_pick.log; exit 1)
+	@grep "^slew_buffer" $(@D)/slew_buffer_pick.log
+	$(route_run) $(SCRIPTS)/slew_buffer.tcl 2>&1 | tee $(@D)/slew_buffer.log; test $${PIPESTATUS[0]} -eq 0
+
 # Fill, final database, netlist and parasitics
 finish-$(PART): $(PART_DIR)/final.odb
 finish-$(TOP): $(TOP_DIR)/final.odb
 
-# The partition is finished from its first repair stage, the top from its second.
+# The partition is finished from its first repair stage, the top from its slew buffers.
 $(PART_DIR)/%: FINISH_IN := eco
-$(TOP_DIR)/%: FINISH_IN := eco2
+$(TOP_DIR)/%: FINISH_IN := slew_buffer
 $(PART_DIR)/finish.stamp: $(PART_DIR)/eco.odb FORCE
 	@$(STAMP) $@ --setting "$(MACRO_LIBS)" $(@D)/eco.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl $(SCRIPTS)/reroute.tcl \
 	  $(wildcard flow/reroute/$(LEVEL).txt) flow/constraints/$(LEVEL).func.sdc
 
-$(TOP_DIR)/finish.stamp: $(TOP_DIR)/eco2.odb $(PART_DIR)/final.v $(PART_DIR)/final.spef FORCE
-	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SWAP_MARGINS)" $(@D)/eco2.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl \
+$(TOP_DIR)/finish.stamp: $(TOP_DIR)/slew_buffer.odb $(PART_DIR)/final.v $(PART_DIR)/final.spef FORCE
+	@$(STAMP) $@ --setting "$(MACRO_LIBS) $(MACRO_LIBS_FF) $(SWAP_MARGINS)" $(@D)/slew_buffer.odb $(SCRIPTS)/slew_swap.tcl $(SCRIPTS)/finish.tcl \
 	  $(SCRIPTS)/reroute.tcl flow/constraints/$(LEVEL).func.sdc flow/constraints/$(LEVEL).shift.sdc $(SCRIPTS)/flat_netlist.tcl \
 	  $(SCRIPTS)/flat_read.tcl $(SCRIPTS)/setup_swap.tcl $(PART_DIR)/final.v $(PART_DIR)/final.spef
 
