@@ -38,6 +38,13 @@ background() {
     fi ) &
 }
 
+# Wait for one step in the background to end, leaving its verdict to collect
+await() {
+  while [ ! -f "$logs/$1.status" ]; do
+    sleep 10
+  done
+}
+
 collect() {
   wait
   local name
@@ -68,14 +75,19 @@ background checks_partition make -f checks/checks.mk scan-shift-subcarrier_eq fo
 step flow_top make -f flow/flow.mk gds-aarhus_eq THREADS="$threads"
 step floorplan_final make -f flow/flow.mk check-final-top check-final-top-case THREADS=2
 
-# The top's sign-off and flat timing beside the partition's sign-off, the hand-off views, and the
-# scan shift, four-state and memory BIST runs on the final netlists
+# Flat timing, the hand-off views, and the scan shift, four-state and memory BIST runs on the
+# final netlists, beside the sign-off of both levels
 background checks_top make -f checks/checks.mk scan-shift-aarhus_eq four-state-aarhus_eq
 background bist_final make -f checks/checks.mk bist-final
 background handoff make -f flow/flow.mk handoff THREADS=2
+background flat_timing make -f checks/targets.mk flat-sta
+
+# The top's sign-off counts each partition with the power and the GDS that the partition's own run
+# judged, so it starts once that run has ended. Started beside it, it found no partition run and
+# failed levels and record (power 27.2 mW against 219.4 mW, make-signoff-10).
+await signoff_partition
 step signoff_top signoff run signoff/aarhus_eq.toml -j "$threads" --out build/signoff/aarhus_eq
-step flat_timing make -f checks/targets.mk flat-sta
-collect signoff_partition checks_partition checks_top bist_final handoff
+collect signoff_partition checks_partition checks_top bist_final handoff flat_timing
 
 # The read-back never builds a view, so it runs after the views are built
 step handoff_check make -f flow/flow.mk handoff-check THREADS=2
