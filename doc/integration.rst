@@ -55,7 +55,7 @@ trails ``core_clk`` by about the block's insertion delay. The functional
 constraints declare the 470 ps (half a ``core_clk`` period) as the input
 delay of ``axi_aclk``, counted from L as for every port.
 
-.. list-table:: Window of ``axi_aclk`` at its pin, release 1.0 layout (run ``signoff-top-15``)
+.. list-table:: Window of ``axi_aclk`` at its pin, release 1.1 layout (run ``signoff-top-19``)
    :header-rows: 1
 
    * - Corner
@@ -65,14 +65,14 @@ delay of ``axi_aclk``, counted from L as for every port.
      - 504 ps
      - 504 to 974 ps
    * - TT
-     - 379 ps
-     - 379 to 849 ps
+     - 378 ps
+     - 378 to 848 ps
    * - FF
-     - 308 ps
-     - 308 to 778 ps
+     - 306 ps
+     - 306 to 776 ps
    * - all corners
      -
-     - 504 to 778 ps
+     - 504 to 776 ps
 
 If ``axi_aclk`` arrives outside the window, the phase register can take
 the other phase. The slave then runs on the odd edges of ``core_clk`` and
@@ -94,8 +94,8 @@ alignment window above. The chip's timing should check ``axi_aclk`` at
 this pin as data against ``core_clk``.
 
 L is the mean clock arrival over the port registers on the routed top.
-Every port register lies within 26.0 ps of it at SS, 18.5 ps at TT and
-17.1 ps at FF (``signoff-top-15``), against the 47 ps of port skew that
+Every port register lies within 28.7 ps of it at SS, 16.9 ps at TT and
+15.0 ps at FF (``signoff-top-19``), against the 47 ps of port skew that
 the specification allows, so that the chip sees one insertion delay for
 all ports. The port budgets below count from L, as the SDC's propagated
 clocks do.
@@ -248,20 +248,20 @@ power and the drop are estimates.
      - Drop, VDD / VSS
      - Run
    * - ``subcarrier_eq``
-     - 48.31 mW
+     - 48.03 mW
      - 0.6%
-     - 0.306% / 0.359%
-     - ``signoff-part-12``
+     - 0.316% / 0.334%
+     - ``signoff-part-15``
    * - ``aarhus_eq``
-     - 220.6 mW (197.2 mW of it the four partitions and the tap banks)
+     - 219.4 mW (each partition at its own run's 48.03 mW, the tap banks at their estimates)
      - 1.8%
-     - 1.353% / 1.491%
-     - ``signoff-top-15``
+     - 1.346% / 1.484%
+     - ``signoff-top-19``
    * - both at 1.25 times the virus power
      -
      - 3% per rail
-     - 2.07% / 2.31%
-     - ``targets-8``
+     - 2.08% / 2.27%
+     - ``targets-9``
 
 The drop is shared between the levels: the partition's budget counts
 from its M6 straps, where the top's M7 straps feed it, and the top's
@@ -306,5 +306,5 @@ covers the bounding box, so the chip's placement must allow the dispersion
 compensator to overlap that box in its northeast quarter.
 
 The runs that build the views are recorded in ``runs/``: the views of
-both levels of the release 1.0 layout were built and read back in
-``handoff-7`` (``make-signoff-9``).
+both levels of the release 1.1 layout were built and read back in
+``handoff-8`` and ``handoff-check-8`` (``make-signoff-11``).

@@ -97,25 +97,131 @@ the mapping of the whole level moved with them. The top was built on
 The detailed route ended with 0 violations in 44 minutes, and the flow
 took about 3 h 55 min at 10 threads (routing stages at 12).
 
-The top's sign-off (``signoff-top-16``, ``--record``, -j 11) was still
-running when these records were committed, with only DRC left. Every
-check that had ended passed except one::
+The top's first sign-off (``signoff-top-16``, ``--record``, -j 11) was
+stopped with the session during DRC. Every check that had ended passed
+except one::
 
     FAIL  electrical   7 of 13 items passed, 152 s
         fail slew/func/SS: 1 pins over; worst u_channel3.u_bist_command.stage[9]$_DFF_P_/D 0.3275 ns (at most 0.32)
     PASS  slack        36 of 36 items passed, 155 s
 
-The pin is the D input of a BIST command stage of channel 3. Its path was
-not read in this session, and the finish stage's slew swaps did not mend
-it. It stands in ``signoff/pending`` and is the
-next mend, by a driver resize or buffer in the finish stage. Flat timing
-(``flat-sta-12``) passed in all four sessions::
+The pin is the D input of a BIST command stage of channel 3, placed in the
+north channel above ``u_sc3``. Its driver, the wire buffer ``wire834``
+(a BUFx16f that the finish stage had already swapped to SLVT), sits in the
+channel below ``u_sc3``, and the route runs west of the partition: along
+M4 to x = 7.4 um, up M5 through the west channel and back along M4, about
+200 um with 46.1 fF of wire, for 17.4 ps at the driver and 327.5 ps at
+the flop. Flat timing (``flat-sta-12``) passed in all four sessions::
 
     flat-sta: PASS func ss: setup WNS 5.7 TNS 0.0, hold WNS 8.9 TNS 0.0 ps, 0 unannotated, propagated clocks
     flat-sta: PASS func ff: setup WNS 138.3 TNS 0.0, hold WNS 4.5 TNS 0.0 ps, 0 unannotated, propagated clocks
     flat-sta: PASS shift ss: setup WNS 1418.7 TNS 0.0, hold WNS 8.9 TNS 0.0 ps, 0 unannotated, propagated clocks
     flat-sta: PASS shift ff: setup WNS 2681.2 TNS 0.0, hold WNS 4.5 TNS 0.0 ps, 0 unannotated, propagated clocks
 
-The floorplan check on the routed top passed, and its bad case failed as
-it should. Scan shift, four-state, final-netlist BIST, the hand-off views
-and the targets were not run on this layout.
+Slew buffers (``final-top-12``)
+-------------------------------
+
+A flavour swap cannot mend a slew that the wire makes, so the flow gained
+the ``slew_buffer`` stage between the second repair stage and finish (see
+the flow guide). On ``final-top-11``'s second repair it listed three load
+pins over 300 ps at SS whose driver's own slew is under half of theirs,
+and put a BUFx6f halfway along each line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load pin
+     - Slew before (flow extraction, SS)
+     - Buffer placed at
+     - Slew after
+   * - ``u_channel3.u_bist_command.stage[9]`` D
+     - 335.9 ps
+     - 6.86, 209.52 um (west channel)
+     - 77.0 ps
+   * - ``u_sc3/test_mode``
+     - 640.8 ps
+     - 80.46, 276.21 um (north channel)
+     - 104.7 ps
+   * - ``u_sc0/test_mode``
+     - 960.5 ps
+     - 137.16, 204.39 um (channel east of ``u_sc3``)
+     - 423.9 ps
+
+``test_mode`` is held constant in every mode, and the partition's timing
+view gives its pins no slew limit, so sign-off does not judge these two;
+``u_sc0/test_mode`` is still over the kit's limit by the flow's reading
+(a listed miss in the README). The changed nets were routed among the
+others' wires in four passes (465, 164, 163 and 0 violations, 39 min).
+Two trials that chose the buffers and routed in one session met 574,725
+and 358,354 violations in the first pass (``slew-buffer-1``,
+``slew-buffer-2``): extraction drops the router's patches from the
+database in memory, so the stage chooses in one session and routes in
+another. The finish stage then swapped two drivers to SLVT, made no hold
+or setup swap (flat FF hold +4.4 ps, flat SS setup +5.7 ps, top-view SS
+setup +26.3 ps), and the GDS followed; 59 min with the earlier stages kept
+by their stamps.
+
+``signoff-top-17`` (``--only`` on 16 checks, ``--record``, -j 14) passed
+all 16, electrical 13 of 13 among them, with setup +26.3 ps at SS, hold
++17.7 ps at FF and 219.36 mW, and wrote the top's rows of
+``runs/signoff.csv``. ``signoff/pending`` is empty since.
+
+Sign-off of release 1.1 (``make-signoff-11``)
+---------------------------------------------
+
+``make signoff THREADS=10`` ran in a clean clone of 2d29f7c beside the
+lock folder, with the build folder of the clean clone of 55c6b0c, where
+``route-11``, ``final-top-11`` and ``final-top-12`` had been built. Every
+flow stage was kept by its stamp. That run (``make-signoff-10``) started
+the top's sign-off beside the partition's, which empties its folder first,
+so the top found no partition run::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+        fail subcarrier_eq: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       15 of 16 items passed, 0 s
+        fail power_mw: 27.225, recorded as 219.36 (within 4.39)
+
+Every other check of both levels passed in it, DRC and LVS of the top
+among them (``signoff-part-14``, ``signoff-top-18``). Commit 824ceea makes
+the top's sign-off wait for the partition's and moves flat timing beside
+it, and ``make-signoff-11`` ran the same way at 824ceea:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Run
+   * - ``signoff_partition``
+     - SIGNOFF PASS, 29 checks, record 16 of 16; setup +5.8 ps SS, hold
+       +17.6 ps FF
+     - ``signoff-part-15``
+   * - ``checks_partition``
+     - scan shift 8 chains 4,864 flops, four-state 5 outputs: pass
+     - ``checks-part-12``
+   * - ``floorplan_final``
+     - pass, bad case fails
+     - ``floorplan-final-7``
+   * - ``signoff_top``
+     - SIGNOFF PASS, 30 checks, levels and record 16 of 16 among them;
+       setup +26.3 ps SS, hold +17.7 ps FF, worst slew 306.5 ps
+     - ``signoff-top-19``
+   * - ``flat_timing``
+     - pass in all four sessions: setup +5.7 ps SS, hold +4.4 ps FF
+     - ``flat-sta-13``
+   * - ``checks_top``
+     - scan shift 8 chains 23,824 flops, four-state 9 outputs: pass
+     - ``scan-shift-top-30``, ``four-state-top-8``
+   * - ``bist_final``
+     - ``bist`` and ``bist_fault`` pass
+     - ``bist-final-10``
+   * - ``handoff``, ``handoff_check``
+     - 18 files of 2 levels built and read back
+     - ``handoff-8``, ``handoff-check-8``
+   * - ``targets``
+     - 28 passed: SLVT 18.8% partition, 15.7% top, 18.4% chip; drop at
+       1.25 times 2.08% VDD, 2.27% VSS
+     - ``targets-9``
+
+The run took 1 h 32 min and ended with 12 steps passed and 0 failed. The
+top's worst slew is now 306.5 ps, on a pin whose driver sets it.
