@@ -180,7 +180,8 @@ top-level testbench, described in `the verification page
        ahead of its AW.
      - moderate
      - BIST runs only with the datapath stopped and ``smp_ready`` low. All
-       AXI ready signals are low during a core reset.
+       AXI ready signals are low during a core reset, from the edge that
+       "Aarhus-EQ interface", section Reset of one domain, gives.
      - ``test=bist`` (started in mid-traffic), ``test=bist_fault``,
        ``test=core_reset`` (W before AW during a core reset)
      - passes

@@ -58,8 +58,13 @@ Reset of one domain
 
 A core reset alone clears the datapath, the taps (to the identity
 butterfly), the estimator, the register file, the transfer engine and the
-BIST controller. While it lasts, ``smp_ready`` is low and
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. An AXI
+BIST controller. The reset acts through its two-stage synchronizer.
+``smp_ready`` falls at the third ``core_clk`` edge that samples
+``core_rst_n`` low, and a word taken before then is cleared with the
+datapath. The slave sees the reset at the first ``axi_clk`` edge after the
+second such edge. It answers ``SLVERR`` to an access that it takes up to and
+including that edge, and keeps ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low from then until the core is idle after the reset. An AXI
 access that the slave had accepted before the core reset is completed with
 ``SLVERR`` (BRESP or RRESP 2'b10, read data 0) as soon as the slave sees the
 core reset, so the port never hangs. A write that the core had already

@@ -325,8 +325,9 @@ Either reset can be asserted alone, at any time:
 
 * A core reset alone clears the datapath, returns the taps to the identity
   butterfly and every register to its reset value, and stops the
-  estimator. ``smp_ready`` is low and ``s_axi_awready``, ``s_axi_wready``
-  and ``s_axi_arready`` are low while it lasts. An access that the slave
+  estimator. ``smp_ready`` and the AXI ready signals are low from the
+  edges that "Aarhus-EQ interface", section Reset of one domain, gives
+  until the core has left it. An access that the slave
   had accepted is completed with ``SLVERR`` and read data 0, so the port
   never hangs. Tone samples are ignored. The bank contents are kept, and a
   store that the reset cut short leaves the previous complete set in bank
