@@ -134,9 +134,10 @@ When the slave sees the core reset while it holds an accepted access, it
 drops its request and answers ``SLVERR`` (read data 0) at its next edge. A
 write that the core had already carried out before the reset reached it
 may still have taken effect, which matters only for a bank word because
-the registers are reset anyway. While the core reset is asserted, and until
-the core is idle afterwards, all three ready signals stay low, so a W beat
-presented during the reset is taken only after it.
+the registers are reset anyway. From the edge at which the slave sees the
+core reset, which "Aarhus-EQ interface", section Reset of one domain,
+gives, until the core is idle afterwards, all three ready signals stay low,
+so a W beat presented after that edge is taken only after the reset.
 
 An AXI reset clears the slave's state, including a request to the core.
 The core completes the access that it was serving and drops its
